@@ -46,3 +46,7 @@ foreach vt $vts {
 
 # global route: a quarter of each layer's tracks kept free for detailed routing
 set layer_adjustment 0.25
+
+# routed ECO: Vt swap on paths below the margin, in rounds
+set eco_setup_margin 3
+set eco_rounds 6
