@@ -33,7 +33,11 @@ memory_map
 
 # kogge-stone carry chains, shallower than the default brent-kung ones
 set carry_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $design -flatten -noabc -run :fine
+
+# state machines keep their codes and no flop moves into a table read, so every flop keeps
+# its partner in the RTL for the equivalence check. Recoding names one-hot flops after the
+# old state bits, and a flop merged into a read comes back unnamed behind the table.
+synth -top $design -flatten -noabc -nofsm -nordff -run :fine
 synth -top $design -noabc -extra-map $carry_map -run fine:check
 chformal -remove
 delete t:\$print

@@ -17,7 +17,9 @@ read_slang --top bmtx {*}$::env(TOP_RTL)
 hierarchy -check -top bmtx
 
 # generic synthesis
-synth -top bmtx -flatten -run :fine
+# state machines keep their codes and no flop moves into a table read, so that every
+# flop keeps its partner in the RTL for the equivalence check
+synth -top bmtx -flatten -nofsm -nordff -run :fine
 synth -top bmtx -run fine:check
 chformal -remove
 renames -wire
