@@ -245,7 +245,10 @@ a frame in consecutive ``core_clk`` cycles after the first then never lets
 the FIFO run empty, because ``core_clk`` is not slower than the port clock.
 An entry counts for the threshold at most 20 port clock cycles after the
 ``core_clk`` cycle that wrote it, so a frame whose fourth or end entry was
-written that long before its earliest start must start there.
+written that long before its earliest start must start there. Once an entry
+counts it keeps counting, so a frame that is ready in the beat that holds
+the previous terminate starts at its earliest word, also when that word lies
+in the next beat.
 
 An underrun is the FIFO empty when the next bytes of a frame in progress are
 due. The port then ends the frame: the first word that the bytes at hand do

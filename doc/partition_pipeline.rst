@@ -181,20 +181,23 @@ bytes are padded with zero bytes, which the CRC includes.
 The next frame is ready when its end entry is in the skid buffer, or at least
 four of its entries are. In the beat that ends a frame, an entry whose
 end-offset read has been issued also counts towards the four, because it has
-been written to the FIFO. The next frame can begin two entries past the
-cursor there, and the skid buffer then holds only three of its entries while
-a long frame streams. It starts at the earliest word that the gap rule
-allows, and the deficit idle count is then updated. A frame that is not ready
-at that word starts in word 0 of the first beat in which it is ready, and the
-count is cleared. A start is put off by one beat, and the count cleared, only
-when its first data beat would still need two payload reads in one cycle
-(see the read order above). The read order leaves this to a head whose
-entries arrive in the skid buffer just before the start, and the frame then
-starts one beat after the first word at which it is ready. In the partition
-testbench every such case is a frame that was not ready in the cycle before,
-after an underrun abort whose successor arrives while the aborted frame is
-discarded. No frame that was ready at its earliest start word starts late
-there.
+been written to the FIFO. The next frame can begin two entries past the cursor
+there, and the skid buffer then holds only three of its entries while a long
+frame streams. When the gap rule puts the start word into the next beat,
+issued entries count in that idle beat as well, because the fourth entry can
+still be on its way from the end-offset macro there. A frame that is ready in
+the beat of the terminate therefore keeps its start word. It starts at the
+earliest word that the gap rule allows, and the deficit idle count is then
+updated. A frame that is not ready at that word starts in word 0 of the first
+beat in which it is ready, and the count is cleared. A start is put off by one
+beat, and the count cleared, only when its first data beat would still need
+two payload reads in one cycle (see the read order above). The read order
+leaves this to a head whose entries arrive in the skid buffer just before the
+start, and the frame then starts one beat after the first word at which it is
+ready. In the partition testbench every such case is a frame that was not
+ready in the cycle before, after an underrun abort whose successor arrives
+while the aborted frame is discarded. No frame that was ready at its earliest
+start word starts late there.
 
 Underrun, errors and restart
 ----------------------------

@@ -179,20 +179,34 @@ module bmtx_tb;
 
   // clocks
 
+  // every clock of one seed stops low once clock_run moves on
+  int      clock_run = 0;
+  realtime run_start_t = 0;
+
   task automatic start_clocks();
+    int run;
     real phase;
+    run = clock_run;
     phase = real'(rng.range(0, 799)) / 1000.0;
     fork
       begin
         #(phase);
-        forever #(core_period / 2.0) core_clk = ~core_clk;
+        forever begin
+          #(core_period / 2.0);
+          if (clock_run != run && !core_clk) break;
+          core_clk = ~core_clk;
+        end
       end
     join_none
     phase = real'(rng.range(0, 3999)) / 1000.0;
     fork
       begin
         #(phase);
-        forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+        forever begin
+          #(ring_period / 2.0);
+          if (clock_run != run && !ring_clk) break;
+          ring_clk = ~ring_clk;
+        end
       end
     join_none
     for (int n = 0; n < PORTS; n++) begin
@@ -202,11 +216,19 @@ module bmtx_tb;
       fork
         begin
           #(phase_a);
-          forever #(line_a_period[k] / 2.0) line_a_clk[k] = ~line_a_clk[k];
+          forever begin
+            #(line_a_period[k] / 2.0);
+            if (clock_run != run && !line_a_clk[k]) break;
+            line_a_clk[k] = ~line_a_clk[k];
+          end
         end
         begin
           #(phase_b);
-          forever #(line_b_period[k] / 2.0) line_b_clk[k] = ~line_b_clk[k];
+          forever begin
+            #(line_b_period[k] / 2.0);
+            if (clock_run != run && !line_b_clk[k]) break;
+            line_b_clk[k] = ~line_b_clk[k];
+          end
         end
       join_none
     end
@@ -1573,7 +1595,7 @@ module bmtx_tb;
 
   // run control
 
-  task automatic finish_run();
+  task automatic close_seed();
     for (int n = 0; n < PORTS; n++) begin
       if (env[n].mandatory_pending() > 0)
         fail($sformatf("port %0d: %0d frames written and never seen", n, env[n].mandatory_pending()));
@@ -1588,6 +1610,10 @@ module bmtx_tb;
     note($sformatf("ring response after the request: block %0d to %0d, port %0d to %0d, port in reset %0d to %0d cycles",
                    ring_latency_min[0], ring_latency_max[0], ring_latency_min[1], ring_latency_max[1],
                    ring_latency_min[2], ring_latency_max[2]));
+  endtask
+
+  task automatic finish_run();
+    close_seed();
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -1604,17 +1630,9 @@ module bmtx_tb;
       end
   end
 
-  initial begin
-    realtime limit;
-    bit inject;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    core_period = 0.8;
-    void'($value$plusargs("period_ns=%f", core_period));
-    ring_period = 4.0;
-    inject = $test$plusargs("inject_bad_expect");
+  // clocks, port models and random stream of one seed, with every reset held
+  function automatic void setup_seed(realtime reset_fall);
     rng = new(64'(seed));
-    init_crc_table();
     for (int n = 0; n < PORTS; n++) begin
       line_a_period[n] = 0.8 + 0.002 * real'(rng.range(0, 2));
       line_b_period[n] = 1.6 + 0.004 * real'(rng.range(0, 2));
@@ -1622,32 +1640,16 @@ module bmtx_tb;
       env[n].period_a = line_a_period[n];
       env[n].period_b = line_b_period[n];
       env[n].port_reset_low = 1;
-      env[n].port_reset_fall_t = 8.0;
+      env[n].port_reset_fall_t = reset_fall;
       env[n].core_reset_low = 1;
-      env[n].core_reset_fall_t = 8.0;
+      env[n].core_reset_fall_t = reset_fall;
       env[n].switch_window = 1;
+      last_rises[n] = 0;
     end
     ring_reset_active = 1;
-    if (inject && test_name != "cases") env[seed % PORTS].corrupt_next = 1;
-    $display("test %s seed %0d core_clk %0.3f ns", test_name, seed, core_period);
-    start_clocks();
-    case (test_name)
-      "workload":   limit = 20000.0;
-      "rateswitch": limit = 60000.0;
-      "minreset":   limit = 60000.0;
-      "restart":    limit = 60000.0;
-      "ring":       limit = 60000.0;
-      default:      limit = 40000.0;
-    endcase
-    void'($value$plusargs("watchdog_ns=%f", limit));
-    fork
-      begin
-        #(limit);
-        fail($sformatf("watchdog: test %s still running at %0.1f ns", test_name, limit));
-        $display("BENCH FAIL: watchdog");
-        $finish;
-      end
-    join_none
+  endfunction
+
+  task automatic run_test(bit inject);
     case (test_name)
       "workload":   test_workload();
       "rate200":    test_rate200();
@@ -1663,6 +1665,104 @@ module bmtx_tb;
       "ring":       test_ring();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
+
+  // A later test and seed of the same run starts as a run of its own would.
+  // Every reset is held, the clocks stop low and start again at the phases of
+  // the new seed, so its traffic meets the design in the same cycles.
+  task automatic next_seed(string name, int value);
+    close_seed();
+    ring_reset_active = 1;
+    ring_resets++;
+    for (int n = 0; n < PORTS; n++) begin
+      env[n].core_reset_low = 1;
+      env[n].core_reset_fall_t = $realtime;
+      port_reset_assert(n);
+    end
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    #(100.0);
+    clock_run++;
+    #(10.0);
+    ring_rx.delete();
+    ring_rx_left = 0;
+    ring_busy = 0;
+    test_name = name;
+    seed = value;
+    setup_seed($realtime);
+    $display("test %s seed %0d core_clk %0.3f ns", test_name, seed, core_period);
+    start_clocks();
+    run_start_t = $realtime;
+    run_test(0);
+  endtask
+
+  function automatic realtime watchdog_limit();
+    realtime limit;
+    case (test_name)
+      "workload":   limit = 20000.0;
+      "rateswitch": limit = 60000.0;
+      "minreset":   limit = 60000.0;
+      "restart":    limit = 60000.0;
+      "ring":       limit = 60000.0;
+      default:      limit = 40000.0;
+    endcase
+    void'($value$plusargs("watchdog_ns=%f", limit));
+    return limit;
+  endfunction
+
+  initial begin
+    realtime limit;
+    bit inject;
+    string more;
+    string names [$];
+    int values [$];
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    core_period = 0.8;
+    void'($value$plusargs("period_ns=%f", core_period));
+    ring_period = 4.0;
+    inject = $test$plusargs("inject_bad_expect");
+
+    // further tests and seeds as TEST:SEED, separated by commas
+    if ($value$plusargs("then=%s", more)) begin
+      int first;
+      int colon;
+      first = 0;
+      colon = -1;
+      for (int i = 0; i <= more.len(); i++) begin
+        if (i == more.len() || more[i] == ",") begin
+          if (colon < 0) begin
+            fail($sformatf("+then entry %s is not TEST:SEED", more.substr(first, i - 1)));
+          end else begin
+            names.push_back(more.substr(first, colon - 1));
+            values.push_back(more.substr(colon + 1, i - 1).atoi());
+          end
+          first = i + 1;
+          colon = -1;
+        end else if (more[i] == ":") begin
+          colon = i;
+        end
+      end
+    end
+
+    init_crc_table();
+    setup_seed(8.0);
+    if (inject && test_name != "cases") env[seed % PORTS].corrupt_next = 1;
+    $display("test %s seed %0d core_clk %0.3f ns", test_name, seed, core_period);
+    start_clocks();
+    fork
+      forever begin
+        #(100.0);
+        limit = watchdog_limit();
+        if ($realtime - run_start_t > limit) begin
+          fail($sformatf("watchdog: test %s seed %0d still running %0.1f ns after its start", test_name, seed, limit));
+          $display("BENCH FAIL: watchdog");
+          $finish;
+        end
+      end
+    join_none
+    run_test(inject);
+    foreach (names[i]) next_seed(names[i], values[i]);
     finish_run();
   end
 

@@ -448,7 +448,10 @@ module bmtx_port_sched
     beat_place[BEAT_TAIL] = 5'b00001;
     beat_here[BEAT_TAIL] = tail_position < 7'd40;
     beat_place[BEAT_IDLE] = 5'b00001;
-    beat_here[BEAT_IDLE] = 1'b0;
+    // An idle beat that holds a start word put off from the terminate's beat
+    // counts issued entries as that beat did, so a frame that was ready there
+    // does not lose its start word while its fourth entry is still in flight.
+    beat_here[BEAT_IDLE] = gap_pending;
     beat_word[BEAT_END_FIRST] = padded0 ? gap_pad.word : gap_end0.word;
     beat_word[BEAT_END_SECOND] = padded1 ? gap_pad.word : gap_end1.word;
     beat_word[BEAT_TAIL] = gap_tail.word;
