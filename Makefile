@@ -14,6 +14,7 @@ include flow/port/port.mk
 include flow/port/scan_sim.mk
 include tb/four_state.mk
 include flow/top/top.mk
+include flow/top/gatesim.mk
 
 model-test:
 	python3 -m unittest discover -s model -v
