@@ -45,7 +45,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       set inst [get_cells -of_objects $pin]
       set name [get_full_name $inst]
       set master [get_property [get_lib_cells -of_objects $inst] name]
-      if {[dict exists $seen $name] || [string match {*DFF*} $master] || [string match {SDF*} $master] || [string match {ICG*} $master]} {
+      # flops on the path are swapped too (a faster clock to output); clock gates keep their Vt
+      if {[dict exists $seen $name] || [string match {ICG*} $master]} {
         continue
       }
       dict set seen $name 1
