@@ -15,6 +15,7 @@ include flow/port/scan_sim.mk
 include tb/four_state.mk
 include flow/top/top.mk
 include flow/top/gatesim.mk
+include flow/top/flat.mk
 
 model-test:
 	python3 -m unittest discover -s model -v

@@ -7,25 +7,34 @@ if {$mode ni {400g 200g shift}} {
 }
 set ports {0 1 2 3 4 5 6 7}
 
-# partition inputs that its view checks, since bits it leaves unused have no arc
-proc checked_pins {inst patterns} {
+# Partition inputs as the end of a bound: the inputs that its view checks, since
+# bits it leaves unused have no arc. Read flat, the partition is a module whose
+# pins end no path, so the bound runs through them to the registers inside.
+proc partition_inputs {inst patterns} {
+  set pins [get_pins [lmap pattern $patterns {string cat $inst/ $pattern}]]
+  if {[get_property [get_cells $inst] is_hierarchical]} {
+    return [list -through $pins]
+  }
   set clock_pin [get_pins $inst/port_clk]
-  set pins {}
-  foreach pin [get_pins [lmap pattern $patterns {string cat $inst/ $pattern}]] {
+  set checked {}
+  foreach pin $pins {
     if {[llength [get_timing_edges -from $clock_pin -to $pin]]} {
-      lappend pins $pin
+      lappend checked $pin
     }
   }
-  return $pins
+  return [list -to $checked]
 }
 
 proc sync_inputs {pattern} {
   return [get_pins "${pattern}*u_stage0/D"]
 }
 
-# bracketed names match only by wildcard here, so a ? stands for each bracket
+# A bracketed name matches only by wildcard. openroad keeps the bracket as it is
+# and sta escapes it, so a bracket is one character in the first and two in the second.
+set ::bracket_wildcard [expr {[llength [get_cells -quiet {g_port?0?.*}]] ? "?" : "??"}]
+
 proc port_inst {n} {
-  return "g_port?$n?"
+  return "g_port$::bracket_wildcard$n$::bracket_wildcard"
 }
 
 proc chain_clock {chain} {
@@ -126,9 +135,20 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# Each call of at_mean_arrival walks every register, some seconds a call when
+# the partitions are read flat. Within one reading of this file its answer
+# depends on the clock alone, so each clock is asked once a reading.
+array unset ::mean_arrival_words
+proc mean_arrival_once {clock} {
+  if {![info exists ::mean_arrival_words($clock)]} {
+    set ::mean_arrival_words($clock) [at_mean_arrival $clock]
+  }
+  return $::mean_arrival_words($clock)
+}
+
 # shift: every port against scan_clk
 if {$mode eq "shift"} {
-  set outside [at_mean_arrival scan_clk]
+  set outside [mean_arrival_once scan_clk]
   set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
   set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
   set_output_delay {*}$outside -max 4000 [all_outputs]
@@ -136,7 +156,7 @@ if {$mode eq "shift"} {
 }
 if {$mode ne "shift"} {
   # fabric
-  set outside [at_mean_arrival core_clk]
+  set outside [mean_arrival_once core_clk]
   set fabric_in [get_ports {fab_valid_* fab_data_* fab_end_*}]
   set fabric_out [get_ports {fab_credit_* fab_ready_*}]
   set_input_delay {*}$outside -max 400 $fabric_in
@@ -147,19 +167,19 @@ if {$mode ne "shift"} {
   # PCS, against the forwarded clock of each port
   set pcs_delay [dict get {400g 280 200g 560} $mode]
   foreach n $ports {
-    set outside [at_mean_arrival pcs_clk_$n]
+    set outside [mean_arrival_once pcs_clk_$n]
     set pcs [get_ports "pcs_data_$n* pcs_ctl_$n*"]
     set_output_delay {*}$outside -max $pcs_delay $pcs
     set_output_delay {*}$outside -min 0 $pcs
 
     # the forwarded clock itself leaves the mux as data of port_clk_N
-    set outside [at_mean_arrival port_clk_$n]
+    set outside [mean_arrival_once port_clk_$n]
     set_output_delay {*}$outside -max $pcs_delay [get_ports pcs_clk_$n]
     set_output_delay {*}$outside -min 0 [get_ports pcs_clk_$n]
   }
 
   # register ring
-  set outside [at_mean_arrival ring_clk]
+  set outside [mean_arrival_once ring_clk]
   set_input_delay {*}$outside -max 1600 [get_ports ring_in*]
   set_input_delay {*}$outside -min 0 [get_ports ring_in*]
   set_output_delay {*}$outside -max 1600 [get_ports ring_out*]
@@ -168,7 +188,7 @@ if {$mode ne "shift"} {
   # Scan ports, against the clock of their chain: four chains a partition, then
   # the top's chains of core_clk, ring_clk and each port clock.
   for {set chain 0} {$chain < 42} {incr chain} {
-    set outside [at_mean_arrival [chain_clock $chain]]
+    set outside [mean_arrival_once [chain_clock $chain]]
     set_input_delay {*}$outside -max 400 [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$outside -max 400 [get_ports "scan_out\[$chain\]"]
@@ -203,14 +223,14 @@ if {$mode ne "shift"} {
   # 400 ps of that for skew and setup, over the route from the ring node at
   # the west end to port 7.
   foreach n $ports {
-    set cross "u_ring.g_cross?$n?.u_cross"
+    set cross "u_ring.g_cross$::bracket_wildcard$n$::bracket_wildcard.u_cross"
     set request [sync_inputs "$cross.u_request_sync"]
     set_max_delay -ignore_clock_latency 1200 -from [get_clocks ring_clk] -to $request
     set_false_path -hold -from [get_clocks ring_clk] -to $request
 
-    set access [checked_pins u_port$n "reg_write reg_addr* reg_wdata*"]
-    set_max_delay -ignore_clock_latency 1200 -from [get_clocks ring_clk] -to $access
-    set_false_path -hold -from [get_clocks ring_clk] -to $access
+    set access [partition_inputs u_port$n "reg_write reg_addr* reg_wdata*"]
+    set_max_delay -ignore_clock_latency 1200 -from [get_clocks ring_clk] {*}$access
+    set_false_path -hold -from [get_clocks ring_clk] {*}$access
 
     set acknowledge [sync_inputs "$cross.u_ack_sync"]
     set_max_delay -ignore_clock_latency 1200 -from [get_clocks port_clk_$n] -to $acknowledge
@@ -234,10 +254,10 @@ if {$mode ne "shift"} {
   # two cycles of the fastest clock, which delays a reset by at most two cycles
   # and covers the route from the west edge to the clock mux of port 7.
   # Each pin is given to the clock of its own domain, which the bound replaces.
-  set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports core_rst_n]
-  set_input_delay {*}[at_mean_arrival ring_clk] 0 [get_ports ring_rst_n]
+  set_input_delay {*}[mean_arrival_once core_clk] 0 [get_ports core_rst_n]
+  set_input_delay {*}[mean_arrival_once ring_clk] 0 [get_ports ring_rst_n]
   foreach n $ports {
-    set_input_delay {*}[at_mean_arrival port_clk_$n] 0 [get_ports port_rst_n_$n]
+    set_input_delay {*}[mean_arrival_once port_clk_$n] 0 [get_ports port_rst_n_$n]
   }
   set reset_pins [get_ports {core_rst_n ring_rst_n port_rst_n_*}]
   set_max_delay -ignore_clock_latency 1600 -from $reset_pins
