@@ -73,10 +73,18 @@ set corridor_route [snap_up [expr {5 * $pcs_wires / 24.0}] $block_grid]
 set corridor_cells 10.8
 set corridor [expr {$corridor_route + $corridor_cells}]
 
+# In the short arm the gap between partitions and macros also carries the
+# write bus of each port (320 data, 8 end and 6 address wires), which comes up
+# through the channels and turns along the macro row on M4 and M6, again at
+# about 24 wires per um.
+set write_wires [expr {320 + 8 + 6}]
+set short_gap [snap_up [expr {$ram_gap + $write_wires / 24.0}] $block_grid]
+
 # die size
 set column [expr {$port_height + $ram_gap + $ram_height}]
+set short_column [expr {$port_height + $short_gap + $ram_height}]
 set h_notch [expr {(3 * $port_width + 2.5 * $channel + $edge) / 0.8}]
-set h_height [expr {2 * $edge + $fabric_band + 2 * $column + $corridor}]
+set h_height [expr {2 * $edge + $fabric_band + $column + $short_column + $corridor}]
 set h_arm [expr {(3 * $port_width + 2 * $channel + $fanout + $edge) / 1.2}]
 set H [snap_up [tcl::mathfunc::max $h_notch $h_height $h_arm] 0.54]
 set W [expr {2 * $H}]
@@ -97,7 +105,7 @@ initialize_floorplan -site asap7sc7p5t \
 source $::asap7_dir/openRoad/make_tracks.tcl
 
 # rows of partitions
-set y_short [snap_down [expr {$H - $edge - $column}] $block_grid]
+set y_short [snap_down [expr {$H - $edge - $short_column}] $block_grid]
 set y_long [snap_down [expr {$y_short - $corridor - $port_height}] $block_grid]
 if {$y_long + $port_height > $y_notch - $edge} {
   set y_long [snap_down [expr {$y_notch - $edge - $port_height}] $block_grid]
@@ -110,7 +118,7 @@ set band [expr {$y_long - $ram_gap - $ram_height - $edge}]
 if {$band < $fabric_band} {
   error "fabric band of $band um is below $fabric_band um"
 }
-note "long arm partitions at y [format %.2f $y_long], short arm at y [format %.2f $y_short]"
+note "long arm partitions at y [format %.2f $y_long], short arm at y [format %.2f $y_short], short arm macro gap [format %.2f $short_gap] um"
 note "corridor [format %.2f [expr {$corridor_top - $corridor_bottom}]] um (routing [format %.2f $corridor_route], cells $corridor_cells), PCS strip of ports 5 to 7 [format %.2f $pcs_strip] um, fabric band [format %.2f $band] um"
 
 # columns: ports 5 to 7 flush east under the notch, 3 and 4 west of its corner,
@@ -205,7 +213,7 @@ dict for {port entries} $port_rams {
   set center [expr {([microns [$bbox xMin]] + [microns [$bbox xMax]]) / 2}]
   set x [snap_down [expr {$center - $ram_row / 2}] $site_width]
   if {$port <= 2} {
-    set y [on_track [expr {$y_short + $port_height + $ram_gap}] 1]
+    set y [on_track [expr {$y_short + $port_height + $short_gap}] 1]
     set orients {R180 MX}
   } else {
     set y [on_track [expr {$y_long - $ram_gap - $ram_height}] 0]
@@ -424,6 +432,17 @@ foreach box [lsort -real -index 1 [lrange $fence_boxes 0 4]] {
   set y [lindex $box 3]
 }
 create_blockage -region [list $fence_column $y $x_notch [expr {$H - $halo}]]
+
+# The channels between neighbouring partitions carry wires north and south
+# only, since over a partition the top has M7 alone. Cells set there joined
+# channels on both sides of a partition by wires that cannot cross it (30,786
+# overflows at placement), so the channels are kept free of cells.
+foreach pair {{0 1} {1 2} {3 4} {4 5} {5 6} {6 7}} {
+  lassign $pair a b
+  set west [[dict get $partitions $a] getBBox]
+  set east [[dict get $partitions $b] getBBox]
+  create_blockage -region [list [microns [$west xMax]] [microns [$west yMin]] [microns [$east xMin]] [microns [$west yMax]]]
+}
 
 # The placer keeps out of the blockages, but tapcell does not, so the rows
 # under them are cut first; no tap or cell is left in a band that carries wires.

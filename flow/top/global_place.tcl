@@ -48,6 +48,70 @@ foreach {inst x y} $fences {
   $inst setLocation $x $y
 }
 
+# On wire length alone the placer sets the first register behind a fabric pin
+# halfway to the next stage, where neither the pin's budget nor the stage
+# after it is met. The core_clk registers next to the fabric pins, with a gate
+# between pin and register, are moved to the edge beside their pins; repair
+# and legalization in the placement step settle them in the fabric band.
+set core_registers [dict create]
+foreach cell [all_registers -clock [get_clocks core_clk] -cells] {
+  dict set core_registers [sta::sta_to_db_inst $cell] 1
+}
+
+proc edge_targets {bterm} {
+  global core_registers
+  set targets {}
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $core_registers $inst]} {
+      lappend targets $inst
+      continue
+    }
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    set found {}
+    foreach other [$inst getITerms] {
+      if {$other eq $iterm || [$other getNet] eq "NULL" || [$other getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$other isOutputSignal] == [$iterm isOutputSignal]} {
+        continue
+      }
+      foreach next [[$other getNet] getITerms] {
+        if {[dict exists $core_registers [$next getInst]] && [$next isOutputSignal] == [$iterm isOutputSignal]} {
+          lappend found [$next getInst]
+        }
+      }
+    }
+    if {[llength $found]} {
+      lappend targets $inst {*}$found
+    }
+  }
+  return $targets
+}
+
+set die [$block getDieArea]
+set inward [ord::microns_to_dbu 2.0]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {![string match fab_* [$bterm getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {max([$box yMax], [$die yMin]) + $inward}]
+  foreach inst [lsort -unique [edge_targets $bterm]] {
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+puts "cells moved beside their fabric pins: $moved"
+
 global_connect
 estimate_parasitics -placement
 check_top_constrained

@@ -1,8 +1,12 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $top_out/3_place.odb
+set stage 3_place
+if {[info exists ::env(TOP_IMAGE_STAGE)]} {
+  set stage $::env(TOP_IMAGE_STAGE)
+}
+read_db $top_out/$stage.odb
 set block [ord::get_db_block]
-set out [open $top_out/3_place.shapes w]
+set out [open $top_out/$stage.shapes w]
 
 proc box_line {kind box} {
   set values [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $v}]

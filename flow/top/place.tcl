@@ -36,4 +36,4 @@ write_db $top_out/3_place.odb
 write_verilog $top_out/3_place.v
 
 # global route for the congestion of the corridor and the pin channels, on a copy
-global_route -allow_congestion -congestion_report_file $top_out/3_place_congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $top_out/3_place_congestion.rpt -verbose

@@ -18,7 +18,11 @@ set block_libs [dict create \
   fast [list $macro_lib [file normalize $::env(PORT_LIB_FAST)]]]
 
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+# TOP_SDC can name another constraint file, to try a change before it lands
 set sdc_file $root/constraints/bmtx.sdc
+if {[info exists ::env(TOP_SDC)]} {
+  set sdc_file [file normalize $::env(TOP_SDC)]
+}
 
 proc read_top_liberty {} {
   global corners vts block_libs

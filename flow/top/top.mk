@@ -6,12 +6,12 @@ TOP_RTL = $(sort $(wildcard rtl/top/*.sv))
 TOP_PORT_RTL = $(sort $(wildcard rtl/port/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/port/*.sv))) \
   rtl/top/bmtx_icg.sv rtl/top/bmtx_sync.sv
 TOP_SETUP = $(TOP_FLOW)/setup.tcl $(sort $(wildcard flow/lib/*.tcl))
-TOP_SDC = constraints/bmtx.sdc
+TOP_SDC ?= constraints/bmtx.sdc
 TOP_PORT_VIEWS = $(TOP_VIEWS)/bmtx_port.lef $(TOP_VIEWS)/bmtx_port_slow.lib $(TOP_VIEWS)/bmtx_port_fast.lib
 TOP_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TOP_LIB_NAMES = AO_RVT_SS_nldm_211120 INVBUF_RVT_SS_nldm_220122 OA_RVT_SS_nldm_211120 SIMPLE_RVT_SS_nldm_211120
 TOP_SLOW_LIBS = $(TOP_LIB_NAMES:%=$(TOP_BUILD)/lib/asap7sc7p5t_%.lib) $(TOP_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-TOP_ENV = TOP_OUT=$(TOP_BUILD) THREADS=$(TOP_THREADS) TMPDIR=/tmp \
+TOP_ENV = TOP_OUT=$(TOP_BUILD) THREADS=$(TOP_THREADS) TMPDIR=/tmp TOP_SDC=$(TOP_SDC) \
   PORT_LEF=$(TOP_VIEWS)/bmtx_port.lef PORT_LIB_SLOW=$(TOP_VIEWS)/bmtx_port_slow.lib \
   PORT_LIB_FAST=$(TOP_VIEWS)/bmtx_port_fast.lib
 TOP_SYNTH_ENV = $(TOP_ENV) TOP_RTL="$(TOP_RTL)" TOP_PORT_RTL="$(TOP_PORT_RTL)" TOP_SLOW_LIBS="$(TOP_SLOW_LIBS)" \
@@ -80,3 +80,100 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.hash
 $(TOP_BUILD)/3_place.png: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/image.tcl $(TOP_FLOW)/image.py
 	$(call top_run,$(TOP_BUILD)/3_place_image.log,$(TOP_ENV) openroad -no_init -exit $(TOP_FLOW)/image.tcl)
 	$(PYTHON_EXE) $(TOP_FLOW)/image.py $(TOP_BUILD)/3_place.shapes $@
+
+# scan, clock tree, routing and final stages
+.PHONY: top-scan top-cts top-global-route top-route top-final top-gds top-clock-report top-channels
+
+top-scan: $(TOP_BUILD)/4_1_scan.odb
+top-cts: $(TOP_BUILD)/4_cts.odb
+top-global-route: $(TOP_BUILD)/5_1_global_route.odb
+top-route: $(TOP_BUILD)/5_2_route.odb
+top-final: $(TOP_BUILD)/6_final.odb
+top-gds: $(TOP_BUILD)/6_final.gds
+
+$(TOP_BUILD)/4_1_scan.hash: top-force | $(TOP_BUILD)/3_place.odb
+	$(call top_stamp,$(TOP_BUILD)/3_place.odb $(TOP_FLOW)/scan.tcl $(TOP_SETUP) $(TOP_SDC))
+
+$(TOP_BUILD)/4_1_scan.odb: $(TOP_BUILD)/4_1_scan.hash
+	$(call top_run,$(TOP_BUILD)/4_1_scan.log,$(TOP_ENV) openroad -no_init -exit $(TOP_FLOW)/scan.tcl)
+
+$(TOP_BUILD)/4_2_cts.hash: top-force | $(TOP_BUILD)/4_1_scan.odb
+	$(call top_stamp,$(TOP_BUILD)/4_1_scan.odb $(TOP_FLOW)/cts.tcl $(TOP_SETUP) $(TOP_SDC))
+
+$(TOP_BUILD)/4_2_cts.odb: $(TOP_BUILD)/4_2_cts.hash
+	$(call top_run,$(TOP_BUILD)/4_2_cts.log,$(TOP_ENV) openroad -no_init -exit $(TOP_FLOW)/cts.tcl)
+
+$(TOP_BUILD)/4_3_cts_setup.hash: top-force | $(TOP_BUILD)/4_2_cts.odb
+	$(call top_stamp,$(TOP_BUILD)/4_2_cts.odb $(TOP_FLOW)/cts_repair.tcl $(TOP_SETUP) $(TOP_SDC))
+
+$(TOP_BUILD)/4_3_cts_setup.odb: $(TOP_BUILD)/4_3_cts_setup.hash
+	$(call top_run,$(TOP_BUILD)/4_3_cts_setup.log,$(TOP_ENV) openroad -no_init -exit $(TOP_FLOW)/cts_repair.tcl)
+
+$(TOP_BUILD)/4_cts.hash: top-force | $(TOP_BUILD)/4_3_cts_setup.odb
+	$(call top_stamp,$(TOP_BUILD)/4_3_cts_setup.odb $(TOP_FLOW)/cts_hold.tcl $(TOP_SETUP) $(TOP_SDC))
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.hash
+	$(call top_run,$(TOP_BUILD)/4_cts.log,$(TOP_ENV) openroad -no_init -exit $(TOP_FLOW)/cts_hold.tcl)
+
+$(TOP_BUILD)/5_1_global_route.hash: top-force | $(TOP_BUILD)/4_cts.odb
+	$(call top_stamp,$(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/global_route.tcl $(TOP_SETUP) $(TOP_SDC))
+
+$(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/5_1_global_route.hash
+	$(call top_run,$(TOP_BUILD)/5_1_global_route.log,$(TOP_ENV) openroad -no_init -exit $(TOP_FLOW)/global_route.tcl)
+
+$(TOP_BUILD)/5_2_route.hash: top-force | $(TOP_BUILD)/5_1_global_route.odb
+	$(call top_stamp,$(TOP_BUILD)/5_1_global_route.odb $(TOP_FLOW)/detail_route.tcl $(TOP_SETUP) $(TOP_SDC))
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.hash
+	$(call top_run,$(TOP_BUILD)/5_2_route.log,$(TOP_ENV) openroad -no_init -exit $(TOP_FLOW)/detail_route.tcl)
+
+$(TOP_BUILD)/6_final.hash: top-force | $(TOP_BUILD)/5_2_route.odb
+	$(call top_stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/final.tcl $(TOP_SETUP) $(TOP_SDC))
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.hash
+	$(call top_run,$(TOP_BUILD)/6_final.log,$(TOP_ENV) openroad -no_init -exit $(TOP_FLOW)/final.tcl)
+
+# Clock insertion and skew of the tree against the specification's targets,
+# one session for each mode and corner.
+TOP_CLOCK_DB ?= $(TOP_BUILD)/4_cts.odb
+top-clock-report: $(TOP_CLOCK_DB)
+	@for mode in 400g 200g; do for corner in slow fast; do \
+	  echo "bmtx clock report $$mode $$corner"; \
+	  $(TOP_ENV) CLOCK_DB=$(TOP_CLOCK_DB) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	    CLOCK_FIGURES=$(basename $(TOP_CLOCK_DB))_clock_$${mode}_$$corner.figures \
+	    openroad -no_init -exit scripts/clock_report.tcl > $(basename $(TOP_CLOCK_DB))_clock_$${mode}_$$corner.log 2>&1 \
+	    || { tail -12 $(basename $(TOP_CLOCK_DB))_clock_$${mode}_$$corner.log; failed=1; }; \
+	done; done; exit $${failed:-0}
+
+# widths of the channels between neighbouring partitions
+TOP_CHANNEL_DB ?= $(TOP_BUILD)/3_place.odb
+top-channels: $(TOP_CHANNEL_DB)
+	$(call top_run,$(basename $(TOP_CHANNEL_DB))_channels.log,$(TOP_ENV) CHANNEL_DB=$(TOP_CHANNEL_DB) \
+	  CHANNEL_FIGURES=$(basename $(TOP_CHANNEL_DB))_channels.figures openroad -no_init -exit scripts/channel_report.tcl)
+	@cat $(basename $(TOP_CHANNEL_DB))_channels.figures
+
+# The routed def is merged with the cells' layouts. The FIFO macro has no
+# layout in the kit, so its cell stays empty; so does the partition's until
+# its own 6_final.gds exists.
+TOP_CELL_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7_DIR)/lef/fakeregfile_64x64.lef $(TOP_VIEWS)/bmtx_port.lef
+TOP_PORT_GDS ?= $(wildcard $(PORT_BUILD)/6_final.gds)
+TOP_GDS_EMPTY = $(if $(TOP_PORT_GDS),fakeregfile_.*,(fakeregfile_.*|bmtx_port))
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb
+	@echo "bmtx 6_final.gds"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/klayout.lyt \
+	  --lef-files $(TOP_CELL_LEFS) \
+	  --reference-dir $(TOP_BUILD) > $(TOP_BUILD)/6_gds.log 2>&1
+	@GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' klayout -zz -rd design_name=bmtx \
+	  -rd in_def=$(TOP_BUILD)/6_final.def \
+	  -rd in_files="$(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_PORT_GDS)" \
+	  -rd seal_file="" \
+	  -rd out_file=$@.new \
+	  -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+	  -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(TOP_BUILD)/6_gds.log 2>&1 || { tail -30 $(TOP_BUILD)/6_gds.log; exit 1; }
+	@grep -i "warn\|error" $(TOP_BUILD)/6_gds.log | grep -v "Matches GDS_ALLOW_EMPTY\|GDS_ALLOW_EMPTY=" | head -20 | { ! grep .; }
+	@mv $@.new $@

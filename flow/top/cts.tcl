@@ -1,0 +1,395 @@
+source [file join [file dirname [info script]] setup.tcl]
+foreach lib [lsort [glob $root/flow/lib/*.tcl]] {
+  source $lib
+}
+set_thread_count $threads
+
+read_db $top_out/4_1_scan.odb
+read_top_liberty
+set ::env(SIGNOFF_MODE) 400g
+read_sdc_strict $sdc_file
+set_top_parasitics
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_top_dont_use
+set_max_fanout 20 [current_design]
+set block [ord::get_db_block]
+
+# tree cells, in LVT like the rest of the top
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set ram_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_slew_limit 50
+
+proc pin_of {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc resize {inst master} {
+  replace_cell [get_cells [$inst getName]] $master
+}
+
+# Clock muxes: each test mux drives its gate and a buffer for the mux's own
+# registers, and the output gate is sized for the tree's first wire, so that
+# the port clock's insertion delay is not spent inside the fence.
+for {set port 0} {$port < 8} {incr port} {
+  foreach side {a b} {
+    set tmux [$block findInst "g_port\\\[$port\\\].u_clkmux.u_tmux_$side.u_mux"]
+    resize $tmux AO22x2_ASAP7_75t_L
+    set registers {}
+    foreach iterm [[[$tmux findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend registers [pin_of $iterm]
+      }
+    }
+    lassign [lrange [[$tmux findITerm Y] getAvgXY] 1 2] x y
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $registers \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_mux_${port}_$side -net_name clknet_mux_${port}_$side
+  }
+  set output [[[[$block findInst u_port$port] findITerm port_clk] getNet] getFirstOutput]
+  resize [$output getInst] OR2x6_ASAP7_75t_L
+}
+foreach name {u_core_tmux.u_mux u_ring_tmux.u_mux} {
+  resize [$block findInst $name] AO22x2_ASAP7_75t_L
+}
+
+# The tree builder would put the FIFO macros on one tree with the partitions
+# and balance them to the partitions' pins, not to the registers inside. Their
+# clock pins are taken off here and hung on the register tree afterwards.
+set ram_master [[ord::get_db] findMaster fakeregfile_64x64]
+set ram_pins [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] != $ram_master} {
+    continue
+  }
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    dict lappend ram_pins [[$iterm getNet] getName] $iterm
+    $iterm disconnect
+  }
+}
+
+# Trees grow from the test muxes of core_clk and ring_clk and from the output
+# of each port's clock mux. They are named, because scan_clk reaches every
+# tree through the test muxes, and traced from it the builder would merge them.
+set roots [list \
+  [[[$block findInst u_core_tmux.u_mux] findITerm Y] getNet] \
+  [[[$block findInst u_ring_tmux.u_mux] findITerm Y] getNet]]
+for {set port 0} {$port < 8} {incr port} {
+  lappend roots [[[$block findInst u_port$port] findITerm port_clk] getNet]
+}
+set root_names [lmap net $roots {$net getName}]
+
+# The builder clones a root's driver toward distant sinks. For the muxes that
+# would duplicate the port clock's output gate away from its fence, so the
+# drivers are held in place while the trees are built.
+set root_drivers {}
+foreach net $roots {
+  set driver [[$net getFirstOutput] getInst]
+  lappend root_drivers $driver [$driver getPlacementStatus]
+  $driver setPlacementStatus FIRM
+}
+
+# The partitions, the corridor and the notch leave the top an L of narrow
+# bands. Avoiding them moved branch points of core_clk up to 400 um from their
+# sinks, so the trees are built over them and legalization moves the buffers
+# a few tens of um instead.
+repair_clock_inverters
+clock_tree_synthesis \
+  -clk_nets $root_names \
+  -dont_use_dummy_load \
+  -no_obstruction_aware \
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40 \
+  -repair_clock_nets
+
+foreach {driver status} $root_drivers {
+  $driver setPlacementStatus $status
+}
+
+# buffers of a tree and the nets at its bottom, which drive register clock pins
+proc tree_walk {root} {
+  set buffers {}
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        lappend buffers $inst
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[regexp {^(SDFH|DFFHQN)} $master]} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return [list $buffers $leaves]
+}
+
+proc tree_leaves {root} {
+  return [lindex [tree_walk $root] 1]
+}
+
+proc driver_location {net} {
+  return [lrange [[$net getFirstOutput] getAvgXY] 1 2]
+}
+
+# The macros of a pair face one channel, so their clock pins lie together
+# and each group gets one buffer. A core_clk group hangs on the nearest leaf
+# of its tree. A port clock group hangs on the partition's clock net, behind
+# delay buffers that stand for the tree inside the partition; their number is
+# set once the trees are legalized.
+set pair_reach [ord::microns_to_dbu 12.0]
+set port_of_root [dict create]
+for {set port 0} {$port < 8} {incr port} {
+  dict set port_of_root [[lindex $roots [expr {$port + 2}]] getName] $port
+}
+set hung 0
+set port_groups {}
+dict for {root_name iterms} $ram_pins {
+  set leaves [tree_leaves [$block findNet $root_name]]
+  if {![llength $leaves]} {
+    error "the tree of $root_name has no register leaves"
+  }
+  set groups {}
+  foreach iterm $iterms {
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set placed 0
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+      lassign [lindex $groups $g] gx gy members
+      if {abs($gx - $x) + abs($gy - $y) <= $pair_reach} {
+        lset groups $g 2 [concat $members [list $iterm]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $iterm]]
+    }
+  }
+  foreach group $groups {
+    lassign $group x y members
+    if {[dict exists $port_of_root $root_name]} {
+      set port [dict get $port_of_root $root_name]
+      set source [[[$block findInst u_port$port] findITerm port_clk] getNet]
+    } else {
+      set best ""
+      foreach leaf $leaves {
+        lassign [driver_location $leaf] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $leaf]
+        }
+      }
+      set source [lindex $best 1]
+    }
+    set pins {}
+    foreach iterm $members {
+      $iterm connect $source
+      lappend pins [pin_of $iterm]
+      incr hung
+    }
+    insert_buffer -buffer_cell $ram_clock_buffer -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_ram_$hung -net_name clknet_ram_$hung
+    if {[dict exists $port_of_root $root_name]} {
+      lappend port_groups $port [[[[lindex $members 0] getNet] getFirstOutput] getInst]
+    }
+  }
+}
+puts "macro clock pins hung on register trees: $hung"
+
+set_propagated_clock [all_clocks]
+detailed_placement -max_displacement {100 50}
+
+# Legalization moves some tree buffers off their wires. Each driver in a tree
+# whose slowest load sees more than the slew limit is sized up, a step a pass.
+set steps {BUFx4f BUFx8 BUFx12f BUFx16f BUFx24}
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set resized 0
+  foreach net $roots {
+    foreach inst [lindex [tree_walk $net] 0] {
+      if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_L$} [[$inst getMaster] getName] -> size]} {
+        continue
+      }
+      set step [lsearch -exact $steps $size]
+      if {$step < 0 || $step == [llength $steps] - 1} {
+        continue
+      }
+      set worst 0
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set worst [expr {max($worst, [sta::pin_property [pin_of $iterm] slew_max_rise])}]
+        }
+      }
+      if {$worst > $clock_slew_limit} {
+        resize $inst [lindex $steps [expr {$step + 1}]]_ASAP7_75t_L
+        incr resized
+      }
+    }
+  }
+  puts "clock buffers sized up in pass $pass: $resized"
+  if {$resized == 0} {
+    break
+  }
+}
+
+# The partition's own tree, from its Liberty view at the slow corner
+proc partition_latency {lib_file} {
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+  set start [string first {pin("port_clk")} $text]
+  set body [string range $text $start [expr {$start + 2000}]]
+  if {$start < 0 || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $body -> value]} {
+    error "no clock tree path on port_clk in $lib_file"
+  }
+  return $value
+}
+set internal [partition_latency [lindex [dict get $block_libs slow] 1]]
+
+# Delay buffers ahead of each port macro group bring its clock to the
+# partition's registers, in two rounds measured at the slow corner.
+set delay_step 22
+set delayed 0
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  foreach {port buffer} $port_groups {
+    set target [expr {[sta::pin_property [get_pins u_port$port/port_clk] arrival_max_rise] + $internal}]
+    set arrival 0
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set arrival [expr {max($arrival, [sta::pin_property [pin_of $iterm] arrival_max_rise])}]
+      }
+    }
+    set count [expr {int(round(($target - $arrival) / $delay_step))}]
+    lassign [lrange [[$buffer findITerm A] getAvgXY] 1 2] x y
+    for {set k 0} {$k < $count} {incr k} {
+      incr delayed
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [pin_of [$buffer findITerm A]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkbuf_ram_delay_$delayed -net_name clknet_ram_delay_$delayed
+    }
+  }
+}
+puts "port macro groups: [expr {[llength $port_groups] / 2}], delay buffers $delayed, partition tree [format %.1f $internal] ps"
+
+# The H-tree of core_clk joins some leaves in the north arm to branches in
+# the south, through 250 um or more of repeated wire. Each leaf whose parent
+# lies far away is moved to the nearest net that feeds other leaves, and the
+# repeaters left without a load are removed.
+set core_root [lindex $roots 0]
+set reach [ord::microns_to_dbu 60.0]
+set parents {}
+foreach leaf [tree_leaves $core_root] {
+  set input [[[$leaf getFirstOutput] getInst] findITerm A]
+  lappend parents [$input getNet]
+}
+set parents [lsort -unique $parents]
+set moved 0
+foreach leaf [tree_leaves $core_root] {
+  set driver [[$leaf getFirstOutput] getInst]
+  set input [$driver findITerm A]
+  lassign [driver_location $leaf] x y
+
+  # the branch point above the leaf, past the repeaters on its wire
+  set branch [$input getNet]
+  while {[string match wire* [[[$branch getFirstOutput] getInst] getName]]} {
+    set branch [[[[$branch getFirstOutput] getInst] findITerm A] getNet]
+  }
+  lassign [driver_location $branch] px py
+  set distance [expr {abs($px - $x) + abs($py - $y)}]
+  if {$distance <= $reach} {
+    continue
+  }
+  set best ""
+  foreach parent $parents {
+    lassign [driver_location $parent] cx cy
+    set candidate [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $candidate < [lindex $best 0]} {
+      set best [list $candidate $parent]
+    }
+  }
+  if {[lindex $best 0] < $distance / 2} {
+    $input connect [lindex $best 1]
+    incr moved
+  }
+}
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [lindex [tree_walk $core_root] 0] {
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+}
+puts "core_clk leaves moved to a nearer branch: $moved"
+
+# The leaves of core_clk still spread by more than the specification's skew.
+# Leaves that arrive early against most others get up to four delay buffers
+# ahead of their driver, measured at the slow corner.
+estimate_parasitics -placement
+set arrivals {}
+foreach leaf [tree_leaves $core_root] {
+  set latest 0
+  set branches 0
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set latest [expr {max($latest, [sta::pin_property [pin_of $iterm] arrival_max_rise])}]
+    } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]
+        && ![string match clkbuf_ram* [[$iterm getInst] getName]]} {
+      incr branches
+    }
+  }
+  # a net that also feeds further branches is left alone, since delay there
+  # would move every leaf below it
+  if {$latest > 0 && $branches == 0} {
+    lappend arrivals [list $latest $leaf]
+  }
+}
+set sorted [lsort -real -index 0 $arrivals]
+set bulk [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}] 0]
+set trim_target 40
+set trim_step 25
+set trimmed 0
+foreach item $arrivals {
+  lassign $item arrival leaf
+  set count [expr {min(4, int(($bulk - $trim_target - $arrival) / $trim_step))}]
+  set driver [[$leaf getFirstOutput] getInst]
+  lassign [lrange [[$driver findITerm Y] getAvgXY] 1 2] x y
+  for {set k 0} {$k < $count} {incr k} {
+    incr trimmed
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [pin_of [$driver findITerm A]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_trim_$trimmed -net_name clknet_trim_$trimmed
+  }
+}
+puts "core_clk leaves [llength $arrivals], 95th percentile [format %.1f $bulk] ps, delay buffers $trimmed"
+detailed_placement -max_displacement {100 50}
+
+estimate_parasitics -placement
+report_clock_latency_figures $top_out/4_2_cts_clock.figures
+write_db $top_out/4_2_cts.odb

@@ -1,0 +1,30 @@
+source [file join [file dirname [info script]] setup.tcl]
+foreach lib [lsort [glob $root/flow/lib/*.tcl]] {
+  source $lib
+}
+set_thread_count $threads
+
+# the port budgets count from the tree's mean arrival, so the constraints are read once it stands
+read_db $top_out/4_2_cts.odb
+read_top_liberty
+set ::env(SIGNOFF_MODE) 400g
+set ::clock_tree_built 1
+read_sdc_strict $sdc_file
+set_top_parasitics
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_top_dont_use
+set_max_fanout 20 [current_design]
+estimate_parasitics -placement
+
+# setup with both corners loaded
+repair_design
+repair_timing -setup -setup_margin 0
+detailed_placement -max_displacement {100 50}
+check_placement -verbose
+
+estimate_parasitics -placement
+check_top_constrained
+report_stage cts_setup $top_out/4_3_cts_setup.figures
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $top_out/4_3_cts_setup.rpt
+report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1 >> $top_out/4_3_cts_setup.rpt
+write_db $top_out/4_3_cts_setup.odb

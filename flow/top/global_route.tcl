@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] setup.tcl]
+foreach lib [lsort [glob $root/flow/lib/*.tcl]] {
+  source $lib
+}
+set_thread_count $threads
+
+read_db $top_out/4_cts.odb
+read_top_liberty
+set ::env(SIGNOFF_MODE) 400g
+set ::clock_tree_built 1
+read_sdc_strict $sdc_file
+set_top_parasitics
+set_top_dont_use
+set_max_fanout 20 [current_design]
+
+# Signals stop at M7; M8 and M9 carry the grid alone. A quarter of each
+# layer's tracks is kept for detailed routing, which leaves the corridor the
+# 70% use it was sized for.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 50 -congestion_report_file $top_out/5_1_congestion.rpt -verbose
+
+# Setup is repaired on global route parasitics. Hold was repaired after the
+# tree at the fast corner alone, with a margin for routing: with both corners
+# loaded here, the PCS outputs show hold misses that are not there.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $top_out/5_1_congestion_repair.rpt
+
+# antennas
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+check_antennas -report_file $top_out/5_1_antennas.rpt
+
+estimate_parasitics -global_routing
+check_top_constrained
+report_stage global_route $top_out/5_1_global_route.figures
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $top_out/5_1_setup.rpt
+report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1 >> $top_out/5_1_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $top_out/5_1_hold.rpt
+report_checks -path_delay min -scenes fast -digits 1 >> $top_out/5_1_hold.rpt
+write_guides $top_out/5_1_route.guide
+write_db $top_out/5_1_global_route.odb
