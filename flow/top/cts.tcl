@@ -291,6 +291,33 @@ for {set round 0} {$round < 2} {incr round} {
 }
 puts "port macro groups: [expr {[llength $port_groups] / 2}], delay buffers $delayed, partition tree [format %.1f $internal] ps"
 
+# Forwarded PCS clocks
+# From the mux, pcs_clk_N reached its pins some 400 ps ahead of the data that
+# the partition launches at the end of its own tree. A buffer at the
+# partition's clock pin now drives both the pin and the port's output buffer,
+# so that the forwarded clock starts where the data does and runs the same way
+# to the notch. The long wire is repeated once the tree stands.
+set forwarded 0
+for {set port 0} {$port < 8} {incr port} {
+  set out_net [[$block findBTerm pcs_clk_$port] getNet]
+  set output [[$out_net getFirstOutput] getInst]
+  if {![string match BUF* [[$output getMaster] getName]]} {
+    error "pcs_clk_$port is not driven by a port buffer"
+  }
+  set clock_pin [[$block findInst u_port$port] findITerm port_clk]
+  [$output findITerm A] connect [$clock_pin getNet]
+  resize $output BUFx4f_ASAP7_75t_L
+  lassign [lrange [$clock_pin getAvgXY] 1 2] x y
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L \
+    -load_pins [list [pin_of $clock_pin] [pin_of [$output findITerm A]]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clkbuf_pcs_$port -net_name clknet_pcs_$port
+  incr forwarded
+}
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 100
+puts "forwarded PCS clocks leaving from the partitions' clock pins: $forwarded"
+
 # The H-tree of core_clk joins some leaves in the north arm to branches in
 # the south, through 250 um or more of repeated wire. Each leaf whose parent
 # lies far away is moved to the nearest net that feeds other leaves, and the

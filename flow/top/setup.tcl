@@ -68,11 +68,53 @@ proc set_top_parasitics {} {
 # The check of several clocks a pin is left out: scan_clk is declared in the
 # functional modes, and check_setup counts it at the test muxes that case
 # analysis closes, though no path is timed from it there.
+# Outside shift mode the SDC declares every path from the scan pins false, and
+# check_setup lists the endpoints that only those pins reach (the partitions'
+# scan inputs, the first flop of each chain) as unconstrained. Such endpoints,
+# and only those, are passed.
 proc check_top_constrained {} {
   with_output_to_variable found {
     check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
   }
-  if {[string trim $found] ne ""} {
-    error "check_top_constrained:\n$found"
+  set left {}
+  set skipped 0
+  foreach line [split $found "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [regexp {^Warning: There are \d+ unconstrained endpoints\.$} $name]} {
+      continue
+    }
+    if {$::env(SIGNOFF_MODE) ne "shift" && [string match "  *" $line] && [scan_only_endpoint $name]} {
+      incr skipped
+      continue
+    }
+    lappend left $line
   }
+  if {[llength $left]} {
+    error "check_top_constrained:\n[join $left \n]"
+  }
+  if {$skipped} {
+    puts "check_top_constrained: $skipped endpoints reached only from the scan pins, untimed outside shift mode"
+  }
+}
+
+proc scan_only_endpoint {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    return 0
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  # through the pin buffers back to the driving port
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[string match {scan_in\[*} [$bterm getName]]} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
 }
