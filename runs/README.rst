@@ -100,6 +100,39 @@ and DRC is the detailed router's count at its last iteration.
      - 0
      - 0
      - 11,077 (core)
+   * - port_route_3
+     - d37dc59, ECO fb9465e
+     - bmtx_port
+     - routed, ECO, full sign-off (OPEN: mutants)
+     - 44,368
+     - +4.5 (sign-off +4.5)
+     - 0
+     - +5.8 (sign-off +7.6)
+     - 0
+     - 0
+     - 11,020 (core)
+   * - top_cts_1
+     - dd806db
+     - bmtx
+     - clock trees and hold repair (est.)
+     - 38,015
+     - -379
+     - -288.9
+     - -143.8
+     - not run
+     - not run
+     - top core less the notch
+   * - top_gatesim_1
+     - d87ea13
+     - both
+     - rate-switch run on placed top and routed partition netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - bench_rtl
      - 7ece835
      - both
