@@ -32,7 +32,9 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 
 # repair
-set setup_margin 0
+# repair aims above zero, because the info update of the scheduler read 30 ps worse
+# at global route than after the tree in one run
+set setup_margin 20
 set hold_margin 12
 set max_utilization 70
 
