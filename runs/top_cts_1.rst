@@ -89,8 +89,11 @@ Causes of the remaining misses
   leaves from a buffer at the partition's clock pin, but the SDC defines
   ``pcs_clk_N`` with ``-source`` at the mux output, so the timer takes the
   clock's latency at the mux (162 ps for port 2) and not along the wire to
-  the pin. The data wires through the corridor also carry too few
-  repeaters (stages of 160 to 210 ps). Planned fix: a ``-source`` on the
+  the pin. Read in a session of its own on the same database, the clock
+  reaches port 2's partition pin at 260 ps and its output buffer at 310 ps
+  (340 ps at the buffer's output), so about 180 ps are left out. The data
+  wires through the corridor also carry too few repeaters (stages of 160
+  to 210 ps), so the path would still miss by about 200 ps. Planned fix: a ``-source`` on the
   partition's clock pin and repeaters spaced for the corridor.
 - core_clk: one H-tree from the west edge across the L (about 860 um)
   gives 1.1 to 1.4 ns of insertion and 296 ps of skew, and the delay
@@ -103,6 +106,13 @@ Causes of the remaining misses
   length.
 - Hold (-143.8 ps) is dominated by the same core_clk skew.
 
-A second run with the earlier form of the forwarded clock went on to
-global routing, which spent 50 extra iterations on overflow; detailed
-routing, the GDS and the top's sign-off run were not reached in this run.
+A second run with the earlier form of the forwarded clock (the output
+buffers joined to a tree net near the mux) went on to global routing. At
+placement the same design had routed globally with no overflow and 7.4% of
+the resources used; after the clock trees and hold repair, global routing
+ran its 50 extra iterations on overflow, went on with the trees'
+non-default rules taken off, and was stopped after about 100 minutes. The
+cause is not yet found; the trees' double-spaced rules and the some 3,800 hold
+buffers at the macro pins are the first candidates, to be read on the
+congestion map. Detailed routing, the GDS and the top's sign-off run were
+not reached.
