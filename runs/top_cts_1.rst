@@ -112,7 +112,7 @@ placement the same design had routed globally with no overflow and 7.4% of
 the resources used; after the clock trees and hold repair, global routing
 ran its 50 extra iterations on overflow, went on with the trees'
 non-default rules taken off, and was stopped after about 100 minutes. The
-cause is not yet found; the trees' double-spaced rules and the some 3,800 hold
+cause is not yet found; the trees' double-spaced rules and the roughly 3,800 hold
 buffers at the macro pins are the first candidates, to be read on the
 congestion map. Detailed routing, the GDS and the top's sign-off run were
 not reached.
