@@ -85,16 +85,19 @@ the check failed with 16.2 um.
 Causes of the remaining misses
 ------------------------------
 
-- PCS outputs of ports 0 to 4 (up to -379 ps): the forwarded clock now
-  leaves from a buffer at the partition's clock pin, but the SDC defines
-  ``pcs_clk_N`` with ``-source`` at the mux output, so the timer takes the
-  clock's latency at the mux (162 ps for port 2) and not along the wire to
-  the pin. Read in a session of its own on the same database, the clock
-  reaches port 2's partition pin at 260 ps and its output buffer at 310 ps
-  (340 ps at the buffer's output), so about 180 ps are left out. The data
-  wires through the corridor also carry too few repeaters (stages of 160
-  to 210 ps), so the path would still miss by about 200 ps. Planned fix: a ``-source`` on the
-  partition's clock pin and repeaters spaced for the corridor.
+- PCS outputs of ports 0 to 4 (up to -379 ps): read in the flow's session
+  with both corners loaded, where the latency of the generated clock
+  ``pcs_clk_N`` comes from the other corner (for port 2 the slow setup check
+  is captured at 162 ps, the fast corner's early arrival, against 340 ps at
+  the slow corner). An earlier reading of this record put the 162 ps at the
+  mux; that was wrong. Read later with the slow corner alone on the same
+  database, the clock's latency follows the wire to the port (port 2: 268.5
+  ps early, 339.9 ps late, equal to the propagated arrival), and setup at
+  the PCS outputs is -213.5 ps (port 2), -90.0 (port 1), -37.3 (port 3) and
+  -34.5 (port 0), with ports 4 to 7 met. What is left comes from the
+  corridor wires, which carry too few repeaters (stages of 160 to 214 ps on
+  ``pcs_data_2[204]``). Planned fix: repeaters spaced for the corridor, and
+  the PCS outputs judged in sessions of one corner.
 - core_clk: one H-tree from the west edge across the L (about 860 um)
   gives 1.1 to 1.4 ns of insertion and 296 ps of skew, and the delay
   buffers that trim early leaves add to the insertion. Planned fix: a trunk
