@@ -20,15 +20,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 50 -congestion_report_file $top_out/5_1_congestion.rpt -verbose
 
-# Setup is repaired on global route parasitics. Hold was repaired after the
-# tree at the fast corner alone, with a margin for routing: with both corners
-# loaded here, the PCS outputs show hold misses that are not there.
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin 0 -skip_buffer_removal
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $top_out/5_1_congestion_repair.rpt
+# No repair here. With global route parasitics, repair_design ran for more
+# than 30 minutes on this top without finishing its first pass, and the
+# setup misses left after the tree's repair come mostly from the clock trees
+# and the reset bounds. Hold was repaired after the tree at the fast corner
+# alone, with a margin for routing.
 
 # antennas
 repair_antennas -iterations 5 -ratio_margin 20

@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set kind [expr {[$master getName] eq "bmtx_port" ? "partition" : "macro"}]
-  } elseif {[$master getType] in {CORE_WELLTAP ENDCAP} || [$inst isEndCap]} {
+  } elseif {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP} || [$inst isEndCap]} {
     continue
   } elseif {[$inst isPlaced]} {
     set kind cell
