@@ -5,12 +5,32 @@ foreach lib [lsort [glob $root/flow/lib/*.tcl]] {
 set_thread_count $threads
 
 read_db $top_out/5_1_global_route.odb
-read_top_liberty
-set ::env(SIGNOFF_MODE) 400g
-set ::clock_tree_built 1
-read_sdc_strict $sdc_file
-set_top_parasitics
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The floorplan puts the partitions on the site grid, which leaves their M5
+# pins between the top's M5 tracks, and the router then finds no access
+# point on them (DRT-0073). Each partition is moved by less than half a
+# track pitch, so that its pins lie centered on the tracks.
+set block [ord::get_db_block]
+set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$tracks getGridPatternX 0] track_origin track_count track_step
+set moved {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "bmtx_port"} {
+    continue
+  }
+  set pin [[$inst findITerm {end_raddr[0]}] getBBox]
+  set center [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set offset [expr {($center - $track_origin) % $track_step}]
+  set shift [expr {$offset <= $track_step / 2 ? -$offset : $track_step - $offset}]
+  lassign [$inst getLocation] x y
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $shift}] $y
+  $inst setPlacementStatus $status
+  lappend moved "[$inst getName] [expr {$shift / 1000.0}]"
+}
+puts "partitions moved onto the M5 tracks (um): [join $moved {, }]"
 
 detailed_route \
   -output_drc $top_out/5_2_route_drc.rpt \
