@@ -19,6 +19,12 @@ sdc = ["constraints/bmtx.sdc"]
 name = "shift"
 sdc = ["constraints/bmtx.sdc"]
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops are swapped for scan flops and stitched by location after synthesis"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]

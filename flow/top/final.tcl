@@ -12,7 +12,13 @@ read_sdc_strict $sdc_file
 set_top_parasitics
 
 # fill and supplies
-set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# the placer fills every threshold's implant with its own cells
+set fill_cells {}
+foreach vt $vts {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -106,8 +106,16 @@ step parasitics
 proc in_partition {name} {
   return [regexp {^u_port[0-7]/} $name]
 }
-proc has_net {name} {
-  return [expr {[get_nets -quiet -of_objects [get_pins $name]] ne "NULL"}]
+# A driver with no net, or whose net reaches no load (the FIFO macros' unread
+# bits), has no wire for the extractor to write.
+proc drives_a_load {name} {
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {$net eq "" || $net eq "NULL"} {
+    return 0
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set ports [get_ports -quiet -of_objects $net]
+  return [expr {[llength $loads] + [llength $ports] > 0}]
 }
 sta::redirect_string_begin
 set failed [catch {report_parasitic_annotation -report_unannotated} result]
@@ -139,7 +147,7 @@ foreach line [split [string trimright $annotation \n] \n] {
       }
     } elseif {!$top_annotated && ![in_partition $driver]} {
       incr top_unannotated
-    } elseif {![has_net $driver]} {
+    } elseif {![drives_a_load $driver]} {
       incr unconnected
     } else {
       lappend faults "unannotated: $driver"
@@ -159,7 +167,7 @@ if {[dict size $found] != 2 || [dict get $found unannotated] != [dict get $liste
 if {[llength $faults]} {
   error "flat: [llength $faults] drivers not annotated:\n[join [lrange $faults 0 19] \n]"
 }
-puts "flat: every driver inside the partitions annotated, $unconnected without a net"
+puts "flat: every driver annotated, $unconnected without a net or a load"
 if {!$top_annotated} {
   puts "flat: top wires not annotated, $top_unannotated top drivers without full parasitics"
 }
