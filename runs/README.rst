@@ -122,6 +122,17 @@ and DRC is the detailed router's count at its last iteration.
      - not run
      - not run
      - top core less the notch
+   * - top_route_1
+     - d37dc59 (RTL), 0a9c92b (flow)
+     - bmtx
+     - routed, GDS, sign-off run (est.)
+     - 37,975
+     - -932.6 (flat -711.6)
+     - -411.6
+     - -238.9 (flat -115.6)
+     - 0
+     - 56
+     - top core less the notch
    * - top_gatesim_1
      - d87ea13
      - both

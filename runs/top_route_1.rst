@@ -1,0 +1,103 @@
+Top routed to GDS
+=================
+
+Run ``top_route_1``: the top flow from synthesis to GDS (8 threads), RTL of
+commit d37dc59, flow of commits eddfd73 to fc5a6b9 through detailed routing
+and 0a9c92b for the final stage and the GDS. The partition views are those
+of the routed partition of ``port_route_3`` (one corner a session). Figures
+from the flow's own reports come from sessions with both corners loaded,
+which read the PCS outputs up to about 170 ps too pessimistic (the latency
+of ``pcs_clk_N`` is then taken from the other corner), and they rest on the
+partition abstract and the typical-only macro view, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - utilization
+   * - placement
+     - 32,174
+     - -137.9
+     - -25.8
+     - -13.5
+     - 28.6%
+   * - scan
+     - 32,745
+     - -584.4
+     - -30.1
+     - -13.5
+     - 28.7%
+   * - clock trees and setup repair
+     - 33,607
+     - -373.8
+     - -295.9
+     - -198.6
+     - 28.8%
+   * - hold repair
+     - 37,975
+     - -373.8
+     - -296.4
+     - -76.8
+     - 28.9%
+   * - global route (no repair)
+     - 37,975
+     - -1,037.0
+     - -403.5
+     - -251.3
+     - 28.9%
+   * - final, extracted
+     - 37,975
+     - -932.6
+     - -411.6
+     - -238.9
+     - 28.9%
+
+Global routing
+--------------
+
+At placement the design routes globally with no overflow. After the clock
+trees and hold repair, the first pass overflows on M3 and M5 over the
+northern partitions (about 47,000 overflows with no layer adjustment):
+some 250 nets between the corridor and the northern FIFO macros cross
+those partitions, whose abstract blocks M1 to M6, and the pass assigns
+them to M3 where the grid has no capacity. Taking the 25% adjustment off M7
+did not change the first pass, and the cause of the zero capacity is not
+found. Fifteen extra iterations cleared the overflow (13.5 minutes). The
+repair that followed, ``repair_design`` on global route parasitics, had not
+finished its first pass after 30 minutes and was taken out of the stage.
+
+Detailed routing
+----------------
+
+The first attempt stopped in pin access with DRT-0073 on every partition.
+The floorplan places the partitions on the site grid, so their M5 pins,
+which lie on the partition's own tracks, fell 6 to 24 nm off the top's M5
+tracks (pitch 48 nm). The stage now moves each partition by less than half
+a pitch before routing (0.018 um for port 0, -0.024 um for port 1); cutting
+the M5 obstruction open around the pins had not helped. Planned fix: place
+the partitions on a grid of 432 nm (sites and M5 tracks) in the floorplan.
+
+The router ended after 64 iterations (2 hours 4 minutes, 30.8 GB) with 56
+violations, every one at a PCS output pin on the notch's edges: 24 shorts
+and 18 spacing violations with the VDD strap on M6 that runs along the
+notch at y = 219 um (ports 5 to 7), and the rest spacing to the notch's
+obstruction on M4 and M5 (ports 0 to 2 on the notch's west edge). The
+pins need their own gap in the grid there.
+
+Clocks and other checks
+-----------------------
+
+``make top-clock-report`` on the final database (extracted top wires, one
+mode and corner a session): port_clk_0 insertion 613.0 ps at 400g SS
+(608.9 at 200g, limit 600), port_clk skew 70.0 ps at most, core_clk skew 529.1
+ps at SS and 392.7 ps at FF (limit 80).
+
+Not checked here
+----------------
+
+The routed top has no ECO stage: setup, hold and the 56 routing violations
+are left as listed.
