@@ -125,7 +125,7 @@ and DRC is the detailed router's count at its last iteration.
    * - top_route_1
      - d37dc59 (RTL), 0a9c92b (flow)
      - bmtx
-     - routed, GDS, sign-off run (est.)
+     - routed and GDS; sign-off run not ended (est.)
      - 37,975
      - -932.6 (flat -711.6)
      - -411.6

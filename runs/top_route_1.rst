@@ -96,6 +96,30 @@ mode and corner a session): port_clk_0 insertion 613.0 ps at 400g SS
 (608.9 at 200g, limit 600), port_clk skew 70.0 ps at most, core_clk skew 529.1
 ps at SS and 392.7 ps at FF (limit 80).
 
+Sign-off run
+------------
+
+``signoff run signoff/bmtx.toml -j 8 --record`` was started on the final
+database and GDS. It had not ended when this record was written (drc, lvs,
+ir, routing, clocks, sdc, constrained, exceptions and the project checks
+were still running), so it has no verdict here. Results it had printed:
+
+- pass: lock, size, design, structure, coverage, bench (33 of 33),
+  placement, grid, gatesim (24 of 24), power, parasitics, corners, macros;
+  antenna is not applicable (the kit has no antenna rules).
+- equiv and rtl fail only on the top's scan (10 scan outputs and the
+  registers behind the chains), since ``signoff/bmtx.toml`` listed no
+  ``[[inserted]]`` scan ports. With the entry added, ``--only equiv``
+  passes.
+- slack: setup -382.2 ps at 400g SS (reset of port 2's fabric input),
+  -704.6 ps at the PCS outputs (``pcs_data_1[191]``), hold -105.4 ps.
+- electrical: 6,981 pins over the slew limit at 400g SS, led by the
+  fabric input flops' SE pins (327.9 ns): the top's ``scan_en`` net
+  (5,617 pins) has no buffer tree.
+- crossings: 498 crossings at 400g without a matching ``[[crossing]]``
+  entry, among them ``core_rst_n`` into each port's reset synchronizer,
+  which the reset entry names; not yet read further.
+
 Not checked here
 ----------------
 
