@@ -175,9 +175,12 @@ buffer_ports -inputs -outputs
 # crosses the partition row, where only M7 is open; with the turn buffer the
 # first leg stays in the corridor and the second in the column. The turns are
 # kept below the partitions' edge, because the router's first pattern route
-# of a leg that ends above it ran along the partition row. Port 0, with the
-# longest path, takes the top third of the band and port 2 the lowest, and
-# the bits keep the order of their partition pins.
+# of a leg that ends above it ran along the partition row. They take the
+# whole height from the notch's horizontal edge to the corridor's top, where
+# the PCS pins of ports 3 and 4 also enter the column: with the turns in the
+# top 30 um alone, global routing overflowed at the column's west edge (run
+# top_gr_8). Port 0, with the longest path, takes the top third and port 2
+# the lowest, and the bits keep the order of their partition pins.
 # The net from each turn to its output buffer is kept from later repair: the
 # setup repair after the clock tree removed a fifth of the turns, which left
 # single wires of over 200 um from the corridor to the pins that the router
@@ -190,7 +193,17 @@ proc floorplan_value {name} {
 set column_west [floorplan_value pcs_column_west]
 set column_east [floorplan_value pcs_column_east]
 set turn_top [expr {[floorplan_value pcs_corridor_top] - 0.5}]
-set band 10.0
+set die_right [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set notch_y {}
+set points [[$block getDieAreaPolygon] getPoints]
+for {set i 0} {$i < [$points size]} {incr i} {
+  set point [$points get $i]
+  if {[ord::dbu_to_microns [$point getX]] == $die_right && [$point getY] > 0} {
+    set notch_y [ord::dbu_to_microns [$point getY]]
+  }
+}
+set turn_bottom [expr {$notch_y + 1.0}]
+set band [expr {($turn_top - $turn_bottom) / 3.0}]
 set lanes 8
 set lane [expr {($column_east - $column_west) / $lanes}]
 
