@@ -172,15 +172,18 @@ $(TOP_BUILD)/6_final.png: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/image.tcl $(TOP_F
 	$(PYTHON_EXE) $(TOP_FLOW)/image.py $(TOP_BUILD)/6_final.shapes $@
 
 # Clock insertion and skew of the tree against the specification's targets,
-# one session for each mode and corner.
+# one session for each mode and corner. A session that stops early leaves no
+# figures, so those of an earlier run are removed first.
 TOP_CLOCK_DB ?= $(TOP_BUILD)/4_cts.odb
 top-clock-report: $(TOP_CLOCK_DB)
 	@for mode in 400g 200g; do for corner in slow fast; do \
 	  echo "bmtx clock report $$mode $$corner"; \
+	  rm -f $(basename $(TOP_CLOCK_DB))_clock_$${mode}_$$corner.figures; \
 	  $(TOP_ENV) CLOCK_DB=$(TOP_CLOCK_DB) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
 	    CLOCK_FIGURES=$(basename $(TOP_CLOCK_DB))_clock_$${mode}_$$corner.figures \
 	    openroad -no_init -exit scripts/clock_report.tcl > $(basename $(TOP_CLOCK_DB))_clock_$${mode}_$$corner.log 2>&1 \
 	    || { tail -12 $(basename $(TOP_CLOCK_DB))_clock_$${mode}_$$corner.log; failed=1; }; \
+	  cat $(basename $(TOP_CLOCK_DB))_clock_$${mode}_$$corner.figures 2>/dev/null; \
 	done; done; exit $${failed:-0}
 
 # widths of the channels between neighbouring partitions
