@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all test lint model-test bench ci signoff clean
+.PHONY: all test lint model-test bench ci signoff handoff clean
 
 all: port-place top-place
 
@@ -16,6 +16,7 @@ include tb/four_state.mk
 include flow/top/top.mk
 include flow/top/gatesim.mk
 include flow/top/flat.mk
+include flow/handoff.mk
 
 model-test:
 	python3 -m unittest discover -s model -v

@@ -78,3 +78,17 @@ if {$mode eq "400g" && $corner eq "slow"} {
   file delete $out/bmtx.lef.new
   puts "handoff: $replaced obstructions cut to the L at the notch ($x_notch, $y_notch)"
 }
+
+# netlists: one without fill and taps for timing and simulation, one with every cell and the supplies for LVS
+if {$mode eq "400g" && $corner eq "slow"} {
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $out/bmtx.v
+  write_verilog -include_pwr_gnd $out/bmtx_lvs.v
+}
