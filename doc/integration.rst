@@ -1,55 +1,160 @@
 Bourke-MTX integration
 ======================
 
-Bourke-MTX is delivered as one hard block, ``bmtx``, placed sixteen times on
-the chip. Its outline is an L, and the notch at its north-east corner is left
-free for the PCS and FEC of the port group, whose pins line the two notch
-edges. The pins, registers and transfer rules are given in the interface
-specification (Bourke-MTX interface), and the clocks, modes and floorplan in
-Bourke-MTX specification.
+Bourke-MTX is delivered as one hard block, ``bmtx``, which the chip places
+sixteen times, once for each group of eight ports. The outline is an L. The
+notch at its north-east corner is left free for the PCS and FEC of the port
+group, and the PCS and line clock pins of the eight ports line the two notch
+edges. Inside, the block holds eight copies of the hardened partition
+``bmtx_port`` and 48 FIFO macros (``fakeregfile_64x64``).
+
+What is seen at the pins and registers, with every transfer and reset rule,
+is given in Bourke-MTX interface, and the clocks, modes and floorplan in
+Bourke-MTX specification. The block is not signed off, and the open items
+that reach the chip are listed at the end.
+
+Outline and placement
+---------------------
+
+The routed top of run ``top_route_1`` measured 876.96 x 438.48 um with
+5,685 pins in its hand-off LEF. The outline follows the partition's size
+at each floorplan, so the LEF of the current hand-off is the reference, and
+the specification's limit on the die area (at most 400,000 um2 for the
+bounding box) holds for every outline. The notch is about 0.4 of the width
+and half the height, as Bourke-MTX specification (Floorplan) derives.
+
+ASAP7 rows cannot be turned by 90 degrees, so a copy can be mirrored but
+not rotated. All sixteen copies use the same views.
+
+The LEF abstract obstructs every layer that the block occupies over the two
+rectangles of the L. The notch is free on every layer, and the chip may
+place and route there. Nothing of the chip may be placed or routed over the
+L itself.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 10 20
+
+   * - edge
+     - pins, in order
+     - count
+     - layers
+   * - south (outer long edge)
+     - ``fab_valid_N``, ``fab_data_N``, ``fab_end_N``, ``fab_credit_N``,
+       ``fab_ready_N``, ports 0 to 2 at the west end and ports 3 to 7 each
+       under its own column
+     - 2,648
+     - M5, M7
+   * - west (outer short edge)
+     - resets, ``core_clk``, ``ring_clk``, ``ring_in`` and ``ring_out`` in
+       the lower part, ``scan_clk``, ``scan_mode``, ``scan_en``,
+       ``scan_in`` and ``scan_out`` in the upper part
+     - 131
+     - M4, M6
+   * - notch, vertical edge, top to bottom
+     - ports 0 to 4, one group each: the PCS bus of the port, then
+       ``pcs_clk_N``, ``lineA_clk_N`` and ``lineB_clk_N``
+     - 1,815
+     - M4, M6
+   * - notch, horizontal edge, west to east
+     - ports 5 to 7, one group each: the PCS bus, then ``pcs_clk_N``,
+       ``lineA_clk_N`` and ``lineB_clk_N`` at the east end of the group
+     - 1,089
+     - PCS bus on M5 and M7, clocks on M5
+
+Within a port's group the bits of ``pcs_data_N`` and ``pcs_ctl_N`` are not
+in bit order. They follow the order of the partition pins that drive them,
+so that no bus crosses itself on its way to the notch. The PCS must take its
+bus in the order of the LEF. The supply pins are described under Power.
 
 Hand-off views
 --------------
 
-``make top-handoff`` writes the Liberty, SDC and LEF views below from the
-routed top into ``build/bmtx/handoff``; the GDS, netlist and SPEF come from
-the final stage, and the partition's views from ``make port-abstract``.
-Views are built and handed over, and none is committed.
+``make handoff`` gathers the views of both levels from their final routed
+databases in ``build/handoff``, one folder a level, and reads each view back
+in the tool that uses it. It fails when a view is missing or does not read.
+No view is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - view
+     - content
+     - top (``bmtx/``)
+     - partition (``bmtx_port/``)
+   * - GDS
+     - layout with every level below merged
+     - ``bmtx.gds``
+     - ``bmtx_port.gds``
+   * - LEF
+     - abstract with pins, supply pins and obstructions (the top's cut to
+       the L, the partition's the one the top is built on)
+     - ``bmtx.lef``
+     - ``bmtx_port.lef``
+   * - Liberty
+     - timing model of the pins, one for each mode and corner
+     - ``bmtx_MODE_CORNER.lib``, 400g and 200g
+     - ``bmtx_port_MODE_CORNER.lib``, 400g, 200g and shift, and
+       ``bmtx_port_CORNER.lib``, the views the top is built on
+   * - netlist
+     - gate netlist without fill and tap cells
+     - ``bmtx.v``
+     - ``bmtx_port.v``
+   * - LVS netlist
+     - every cell, fill and taps included, with the supply connections
+     - ``bmtx_lvs.v``
+     - ``bmtx_port_lvs.v``
+   * - SPEF
+     - extracted parasitics, one file for each corner
+     - ``bmtx_CORNER.spef``
+     - ``bmtx_port_CORNER.spef``
+   * - SDC
+     - constraints of the pins, one file for each mode
+     - ``bmtx_MODE.sdc``, 400g, 200g and shift
+     - ``bmtx_port_MODE.sdc``, 400g, 200g and shift
+
+CORNER is slow (SS), typ (TT) or fast (FF). Each Liberty view is written in
+a session that loads that corner alone, from an SDC without a driving cell
+on the inputs. With several corners loaded, every view would get the slow
+clock-to-output, and a driving cell would be counted into every arc. The
+kit has one set of extraction rules, so the three SPEF files of a level are
+one extraction. The top netlist instantiates ``bmtx_port`` and
+``fakeregfile_64x64`` as cells. The top has no Liberty view for shift mode,
+and shift is timed at the chip with the netlists, the SPEF and
+``bmtx_shift.sdc``.
+
+The read-back is made as follows, and its lines are kept in
+``read_back.txt`` beside the views:
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - content
-     - one per
-   * - GDS
-     - full layout of ``bmtx`` with its partitions and macros
-     - block
+     - read by
+     - checked
+   * - Liberty, SDC, netlist, SPEF
+     - OpenSTA, one mode and corner a session
+     - netlist linked with the kit's cells and the views of the level
+       below, SPEF and SDC read without a warning, the model's pins equal
+       to the netlist's ports in name and direction, with timing arcs
    * - LEF
-     - abstract with pins and power pins, obstructions on every layer over
-       the L alone so the notch stays free (the kit's technology LEF has no
-       overlap layer, so the outline is given by the obstructions)
-     - block
-   * - Liberty
-     - timing model of the pins
-     - corner (SS, TT, FF) and mode (400g, 200g)
-   * - netlist
-     - final Verilog netlist, hierarchical, with scan chains
-     - block
-   * - SPEF
-     - extracted parasitics of the top and each partition instance
-     - corner
-   * - SDC
-     - constraints of the block's pins
-     - mode (400g, 200g, shift)
-   * - partition abstract
-     - LEF and Liberty of ``bmtx_port``
-     - partition, corner
+     - OpenROAD
+     - a block whose pins are the netlist's ports, with VDD and VSS, and
+       the top's notch free of obstructions
+   * - GDS
+     - KLayout
+     - one top cell of the level's name within the LEF's outline, no cell
+       without layout except the FIFO macro
 
-Each Liberty view is written in a session that loads one corner, from an SDC
-without a driving cell on the clock ports. The model would otherwise count
-that cell into every arc, and with several corners loaded every view would
-get the slow clock-to-output.
+No tool at chip level has used the views yet. Two of them carry a known
+limit. The FIFO macro has no layout in the kit, so its 48 cells in
+``bmtx.gds`` are empty and the chip's DRC and LVS see its LEF alone.
+``write_timing_model`` lists VDD and VSS in the Liberty views as input pins
+without arcs, not as supply pins.
 
 Clocks
 ------
@@ -59,64 +164,170 @@ Clocks
 
    * - pin
      - frequency
-     - requirement at the pin
+     - source
+     - edge
    * - ``core_clk``
      - 1.25 GHz
-     - west edge, shared with the fabric registers that drive and take the
-       fabric pins
+     - switch core PLL, shared with the fabric registers on the other side
+       of the fabric pins
+     - west
    * - ``lineA_clk_N``
      - 1.25 GHz
-     - notch edge of port N, 50% duty cycle
+     - 400GbE SerDes PLL of port N
+     - notch, group of port N
    * - ``lineB_clk_N``
      - 625 MHz
-     - notch edge of port N, 50% duty cycle
+     - 200GbE SerDes PLL of port N
+     - notch, group of port N
    * - ``ring_clk``
      - 250 MHz
-     - west edge
+     - management
+     - west
    * - ``scan_clk``
      - 100 MHz
-     - west edge, used only while ``scan_mode`` is 1
+     - tester, used only while ``scan_mode`` is 1
+     - west
 
-No two clocks need a phase relation. The port clock mux passes whole phases
-of the line clocks, so the 400 ps minimum phase of ``port_clk_N`` holds only
-for line clocks at 50% duty cycle. Both line clocks of a port must run
-whenever its port reset is asserted or a rate change is pending, because the
-mux changes source only with both clocks running. A port whose lineB clock is
-stopped must stay at 400G.
+No two clocks need a phase relation. The port clock mux of port N passes
+whole phases of the line clocks, so ``port_clk_N`` keeps the 400 ps minimum
+phase only when the line clocks have a 50% duty cycle. The mux changes
+source only while both line clocks of the port run, so both must run
+whenever ``port_rst_n_N`` is asserted or a rate change is pending. A port
+whose lineB clock is stopped must stay at 400G. The clocks must keep
+running through every reset, since the registers inside have synchronous
+resets.
+
+``port_clk_N`` exists only inside the block. Its insertion delay from the
+line clock pin to every sink is at most 600 ps by the specification, and
+``pcs_clk_N`` gives the PCS a clock in phase with the data instead.
 
 PCS clock
 ~~~~~~~~~
 
-The PCS of port N captures ``pcs_data_N`` and ``pcs_ctl_N`` on the rising
-edge of ``pcs_clk_N``, which runs at the port's applied rate. The block's
-outputs meet an output delay of 280 ps at 400G and 560 ps at 200G for setup,
-and 0 ps for hold, measured at the pins against ``pcs_clk_N``. The PCS side
-and the route from the notch pins must fit within those figures. During a
-rate change ``pcs_clk_N`` is held low for up to 27.2 ns and then runs at the
-new rate, with no phase under 400 ps. The PCS sees idles before and after.
+``pcs_clk_N`` is ``port_clk_N`` driven out beside the PCS bus of port N. It
+runs at the port's applied rate, 1.25 GHz at 400G from ``lineA_clk_N`` and
+625 MHz at 200G from ``lineB_clk_N``. The partition launches ``pcs_data_N``
+and ``pcs_ctl_N`` from its output register on a rising edge of
+``port_clk_N``, and the PCS captures them on the next rising edge of
+``pcs_clk_N``.
+
+At the pins the data of a beat changes no earlier than the rising edge of
+``pcs_clk_N`` that comes from the same edge of ``port_clk_N``, and settles
+at least 280 ps (400G) or 560 ps (200G) before the following one. The PCS registers, the wires from the notch pins to
+them and any difference between the clock and data wires must therefore
+fit into a setup time of 280 ps or 560 ps and a hold time of 0 ps, both at
+the pins. The block delays ``pcs_clk_N`` at its output buffer until the PCS
+outputs have 130 ps of setup at the slow corner, as far as their hold at
+both corners allows.
+
+During a rate change ``pcs_clk_N`` stops low and the PCS bus carries idles,
+as Bourke-MTX interface (Rates) gives.
+
+The last routed top, run ``top_route_1``, missed these budgets by 704.6 ps
+at 400G in sign-off. The current flow, after its clock tree, keeps the PCS
+outputs of every port at +102.5 ps of setup or more at the slow corner
+(run ``top_gr_7``) and +28.6 ps of hold or more at the fast corner (run
+``top_gr_8``). Both are estimates before routing.
+
+Port budgets
+------------
+
+Each budget is an input or output delay against the named clock, counted
+from the clock's mean arrival at the block's registers. The PCS budgets
+count from ``pcs_clk_N`` at its pin. The Liberty views carry the block's
+side of each budget for the chip's timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - clock
+     - 400g
+     - 200g
+     - shift
+   * - ``fab_valid_N``, ``fab_data_N``, ``fab_end_N`` (in)
+     - ``core_clk``
+     - 400 ps
+     - 400 ps
+     - 4.0 ns, ``scan_clk``
+   * - ``fab_credit_N``, ``fab_ready_N`` (out)
+     - ``core_clk``
+     - 400 ps
+     - 400 ps
+     - 4.0 ns, ``scan_clk``
+   * - ``pcs_data_N``, ``pcs_ctl_N`` (out)
+     - ``pcs_clk_N``
+     - 280 ps, hold 0 ps
+     - 560 ps, hold 0 ps
+     - 4.0 ns, ``scan_clk``
+   * - ``ring_in`` (in), ``ring_out`` (out)
+     - ``ring_clk``
+     - 1.6 ns
+     - 1.6 ns
+     - 4.0 ns, ``scan_clk``
+   * - ``core_rst_n``, ``ring_rst_n``, ``port_rst_n_N``
+     - asynchronous
+     - 1.6 ns inside the block to the first synchronizer stage
+     - as 400g
+     - 4.0 ns, ``scan_clk``
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``scan_clk``
+     - held, not timed
+     - held, not timed
+     - 4.0 ns
+
+The minimum input and output delay is 0 ps on every pin. The inputs are
+timed with a ``BUFx2_ASAP7_75t_R`` driver and the outputs with a 4 fF load.
 
 Resets
 ------
 
 ``core_rst_n``, ``ring_rst_n`` and ``port_rst_n_N`` are active low and
-asynchronous at the pins. Each can be asserted and released alone, in any
-order, and must be held low for at least 48 ns. The clocks must keep running
-through a reset, because the registers inside have synchronous resets. The
-pins enter at the west edge.
+asynchronous at the pins, which lie on the west edge. Each may be asserted
+and released alone and in any order. Each must be held low for at least
+the minimum length of Bourke-MTX interface (Resets), which covers a port
+clock held in its mux during a rate change. What each reset clears and
+what the pins show meanwhile is given there too.
 
-Scan
+Register ring
+-------------
+
+``ring_out`` of each block drives ``ring_in`` of the next, and the ring
+master drives the first ``ring_in`` and takes the last ``ring_out``. A
+block takes a request whose hop count is 0 and decrements it otherwise, so
+the master reaches the k-th block after it with a hop count of k - 1. The
+four-bit hop count covers the sixteen blocks, and a block needs no strap or
+identity pin. Each block registers the ring once, so a message advances one
+block a ``ring_clk`` cycle, and the route between neighbours is timed at
+chip level with the blocks' Liberty views. Messages, registers and the
+behaviour around a ring reset are given in Bourke-MTX interface (Register
+ring).
+
+Fabric credits
+--------------
+
+The fabric keeps one credit count a port, writes an entry only while it
+holds a credit and clears the count while ``fab_ready_N`` is 0, as
+Bourke-MTX interface (Fabric interface) gives. The FIFO holds 64 entries.
+The block's part of the credit loop, from an entry at ``fab_valid_N`` to
+its credit at ``fab_credit_N`` when the FIFO is empty, is about 20 to 25
+``core_clk`` cycles (est.), the longer for ports 0 to 2. The fabric's part
+must stay under about 39 cycles (est.) for a port to run at full rate.
+
+Test
 ----
 
-Scan is used with ``scan_mode`` held at 1. ``scan_en`` at 1 shifts all 42
-chains on ``scan_clk``.
+Scan is used with ``scan_mode`` held at 1, which puts ``scan_clk`` on every
+clock tree of the block. ``scan_en`` at 1 shifts the 42 chains on
+``scan_clk``. ``scan_mode`` and ``scan_en`` are 0 in functional use.
 
 .. list-table::
    :header-rows: 1
 
    * - ``scan_in``, ``scan_out`` bits
-     - chains
+     - chain
    * - 4N to 4N+3
-     - partition ``u_portN``
+     - partition ``u_portN``, ``port_clk_N`` domain
    * - 32
      - top, ``core_clk`` domain
    * - 33
@@ -124,44 +335,112 @@ chains on ``scan_clk``.
    * - 34+N
      - top, ``port_clk_N`` domain
 
-Only shift is timed by the block's sign-off (mode shift). Capture at
-``scan_clk`` is not timed. The registers of the clock muxes are not in any
-chain, so scan does not test them. Chain lengths are those of the hand-off
-netlist.
+The chains of a partition hold 1,474 or 1,475 flops each (run
+``port_route_4``). The routed top of run ``top_route_1`` held 52,790 scan
+flops on its 42 chains, and the scan shift simulation passed on all of
+them. The lengths of the hand-off netlist are the ones to test with. Only
+shift is timed (mode shift), and capture at ``scan_clk`` is not. The
+registers of the clock muxes are in no chain, so scan does not test them.
 
 Power
 -----
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are
-the straps on M8 and M9, and the chip grid connects to them on M9. The
-partitions carry a grid on M1 to M6 and the top signal routes reach
-M7, so nothing above M7 inside the outline carries a signal. The block's
-static IR drop, at most 3% per rail, is measured from its M9 pins, and the
-chip's drop up to those pins comes on top of it. Each of the 48 macros is
-counted at 1.2 mW.
+the block's M9 straps, 1.6 um wide at a pitch of 43.2 um, and the chip grid
+connects to them on M9. Below them the top has M8 straps at half that
+pitch, crossing both macro rows, and M7 straps that join the partitions'
+M6 supply pins. Each partition carries its own grid on M1 to M6.
 
-Register ring
--------------
+The static IR drop of 3% is shared between the levels, since the partition
+is fed through the top grid and the two drops add. The chip's drop up to
+the block's M9 pins comes on top of it.
 
-``ring_out`` of each block drives ``ring_in`` of the next. The ring master
-drives the first ``ring_in`` and takes the last ``ring_out``. Each block
-registers the ring once, so a message advances one block per ``ring_clk``
-cycle. A block takes a request whose hop
-count is 0 and decrements it otherwise, so the master reaches the k-th block
-after it with a hop count of k - 1. The four-bit hop count covers the sixteen
-blocks of a chip, and the block needs no strap or identity pin. The master
-keeps one request outstanding at a time. ``ring_out`` is driven from a
-register and ``ring_in`` goes to one, and the route between neighbouring
-blocks is timed at chip level with the blocks' Liberty views.
+.. list-table::
+   :header-rows: 1
 
-Fabric credits
---------------
+   * - level
+     - limit, fed from
+     - measured
+     - run
+   * - partition
+     - 1%, its M6 supply pins
+     - 0.478%
+     - ``port_route_4`` (sign-off)
+   * - top
+     - 2%, its M9 supply pins
+     - 16.3% (VDD) and 17.5% (VSS) at the northern FIFO macros, with the
+       grid before the M8 straps crossed both rows (the current grid is
+       not yet measured)
+     - ``top_route_1`` (sign-off)
 
-The fabric keeps one credit count per port, writes an entry only while it
-holds a credit, and clears the count while ``fab_ready_N`` is 0, as the
-interface specification gives (Fabric interface). The FIFO holds 64 entries.
-The block's part of the credit loop, from an entry at ``fab_valid_N`` to its
-credit at ``fab_credit_N`` when the FIFO is empty, is about 20 to 25
-``core_clk`` cycles (est.), the longer figure for ports 0 to 2. The fabric's
-part of the loop must therefore stay under about 39 cycles (est.) for a
-port to run at full rate.
+Sign-off of run ``top_route_1`` read 670.3 mW for the block on the
+testbench's workload at the typical corner, with each FIFO macro counted at
+1.2 mW (est.).
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signals
+     - power
+   * - partition
+     - M1 to M6, routed on M2 to M6 (run ``port_route_3``)
+     - grid on M1 to M6, supply pins on M6
+   * - top
+     - M1 to M7
+     - straps on M5 to M9, supply pins on M9
+
+Over a partition the top has M7 alone, and M8 and M9 carry power only. The
+block takes every layer up to M9 over the L.
+
+Estimates
+---------
+
+Every timing figure of the top rests on the partition's abstract and on the
+typical-only model of the FIFO macro, which is used at every corner with a
+10% derate. The top's Liberty views, the PCS figures above, the credit
+loop and the power figure are therefore estimates. The partition's own
+views and figures are not.
+
+Open items
+----------
+
+Each open item of the block stands in ``signoff/pending``. Those below
+reach the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - effect on the chip
+   * - ``top_signoff``
+     - The last routed top (run ``top_route_1``) fails sign-off on slack,
+       electrical, clocks, IR drop, routing, DRC, LVS and mutants. Its
+       views can be used to plan the chip but not to sign it off.
+   * - ``flat_timing``
+     - Timed flat, the routed top misses setup by 711.6 ps at the PCS
+       outputs, hold by 115.6 ps and shift hold by 426.3 ps (run
+       ``top_route_1``). The current flow repairs hold in shift mode too,
+       which is not yet routed.
+   * - ``top_clock_targets``
+     - The routed top misses the ``core_clk`` skew (529.1 ps at SS) and the
+       ``port_clk_0`` insertion (613.0 ps at 400g SS). The trees of the
+       current flow meet every clock target before routing (run
+       ``top_gr_5``, est.).
+   * - ``top_ir``
+     - The top's own drop was 16.3% and 17.5% against its 2% (run
+       ``top_route_1``). The grid has changed since and is not yet
+       measured.
+   * - ``late_start_skid_lead``
+     - At 200G a short frame that follows a long one can start one or more
+       words later than the gap rule of Bourke-MTX interface (Gap and
+       deficit idle count) allows, although its data was written in time.
+       A fix needs a change of the FIFO read between the top and the
+       partition.
+   * - ``bmtx_port:mutants``
+     - None at the pins. The partition's testbench catches 23 of 30
+       mutants against a bar of 26 (run ``port_route_4``).
