@@ -3,7 +3,7 @@ import os
 import re
 import sys
 
-NUMBER = r"[-+]?\d+(?:\.\d+)?"
+NUMBER = r"[-+]?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?"
 FLAT_SESSIONS = [f"{mode} {corner}" for mode in ("400g", "200g", "shift") for corner in ("slow", "fast")]
 CLOCK_SESSIONS = [f"{mode} {corner}" for mode in ("400g", "200g") for corner in ("slow", "fast")]
 
