@@ -95,7 +95,7 @@ foreach inst [$block getInsts] {
 set wrong [lsearch -all -inline -not -regexp $macros {:(R0|MX)$}]
 verdict macros [expr {[llength $macros] == 0}] "[llength $macros] macros [join $wrong]"
 
-# pin sides and order: the pcs beat on the north edge, all other signals on the south edge,
+# pin sides and order: the pcs beat and rate_sel on the north edge, all other signals on the south edge,
 # every pin on the pin layer, each bus in bit order from west to east
 set faults {}
 set positions {}
@@ -115,7 +115,7 @@ foreach bterm [$block getBTerms] {
     lappend faults "$name on $layer"
   }
   set edge [expr {[$box yMax] >= [$die yMax] ? "north" : [$box yMin] <= [$die yMin] ? "south" : "inside"}]
-  set wanted [expr {[string match pcs_* $name] ? "north" : "south"}]
+  set wanted [expr {[string match pcs_* $name] || $name eq "rate_sel" ? "north" : "south"}]
   if {$edge ne $wanted} {
     lappend faults "$name on the $edge edge"
   }

@@ -54,6 +54,11 @@ for {set byte 0} {$byte < 40} {incr byte} {
   }
   lappend pcs_pins "pcs_ctl\[$byte\]"
 }
+
+# rate_sel goes to the clock mux at the notch, east of every partition: on the
+# south edge its wire ran round the partition and missed its 800 ps bound by
+# 42.6 ps for port 3 (run top_gr_7)
+lappend pcs_pins rate_sel
 place_pins_on_edge $pcs_pins north $pin_layer
 
 # fifo, register, clock, reset and scan pins on the south edge; the payload read data
@@ -61,7 +66,7 @@ place_pins_on_edge $pcs_pins north $pin_layer
 set payload [port_bits pay_rdata*]
 set control [concat \
   [port_bits end_rdata*] end_ren [port_bits end_raddr*] pay_ren [port_bits pay_raddr*] \
-  [port_bits wr_gray*] [port_bits rd_gray*] restart rst_n port_clk rate_sel \
+  [port_bits wr_gray*] [port_bits rd_gray*] restart rst_n port_clk \
   reg_req reg_ack [port_bits reg_status*] reg_write [port_bits reg_addr*] \
   [port_bits reg_wdata*] [port_bits reg_rdata*] scan_en [port_bits scan_in*] [port_bits scan_out*]]
 set south [concat [lrange $payload 0 159] $control [lrange $payload 160 end]]
