@@ -237,12 +237,20 @@ proc endpoint_figures {side} {
   return [list wns $wns tns $tns failing $failing worst $worst ranked $ranked]
 }
 
-# paths from and to the macro, whose typical view makes their figures estimates
+# Paths from and to the macro, whose typical view makes their figures
+# estimates, read as the worst slack at its pins. A path search from the
+# macros had not ended after 20 minutes in shift mode, where scan_clk reaches
+# them through the test muxes; the pins' slack comes from the timing already
+# updated. A pin slack that is not a number fails the session.
 proc macro_slack {side macros} {
+  set property [expr {$side eq "max" ? "slack_max" : "slack_min"}]
   set worst Inf
-  foreach direction {-from -to} {
-    foreach path_end [find_timing_paths -path_delay $side $direction $macros -group_path_count 1] {
-      set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+  foreach pin [get_pins -of_objects $macros] {
+    set slack [get_property $pin $property]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    } elseif {$slack ni {INF -INF}} {
+      error "flat: slack '$slack' at [get_full_name $pin]"
     }
   }
   return $worst
@@ -277,17 +285,9 @@ foreach {check side} {setup max hold min} {
   step "$check endpoints"
   set worst [dict get $result worst]
   set wns [dict get $result wns]
-  # In shift mode the search from the macros had not ended after 20 minutes,
-  # in two sessions, as scan_clk reaches them through the test muxes. No macro
-  # is on a chain, so their paths are left out there and the summary says so.
-  if {$mode eq "shift"} {
-    set macro_figure "not_searched"
-    set estimate ", macro paths not searched"
-  } else {
-    set macro [macro_slack $side $macros]
-    set macro_figure [ps $macro]
-    set estimate [expr {$wns != Inf && $macro <= $wns + 0.05 ? ", an estimate (macro)" : ""}]
-  }
+  set macro [macro_slack $side $macros]
+  set macro_figure [ps $macro]
+  set estimate [expr {$wns != Inf && $macro <= $wns + 0.05 ? ", an estimate (macro)" : ""}]
   step "$check macro paths"
   lappend figures \
     ${check}_wns_ps [ps $wns] \
