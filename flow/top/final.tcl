@@ -4,7 +4,7 @@ foreach lib [lsort [glob $root/flow/lib/*.tcl]] {
 }
 set_thread_count $threads
 
-read_db $top_out/5_3_eco_route.odb
+read_db $top_out/$::env(FINAL_SOURCE).odb
 read_top_liberty
 set ::env(SIGNOFF_MODE) 400g
 set ::clock_tree_built 1

@@ -159,11 +159,15 @@ $(TOP_BUILD)/5_3_eco_route.odb: $(TOP_BUILD)/5_3_eco_route.hash
 	$(call top_run,$(TOP_BUILD)/5_3_eco_route.log,$(TOP_ENV) openroad -no_init -exit $(TOP_FLOW)/eco_route.tcl)
 	$(call top_eco_check,5_3_eco_route)
 
-$(TOP_BUILD)/6_final.hash: top-force | $(TOP_BUILD)/5_3_eco_route.odb
-	$(call top_stamp,$(TOP_BUILD)/5_3_eco_route.odb $(TOP_FLOW)/final.tcl $(TOP_SETUP) $(TOP_SDC))
+# TOP_FINAL_SOURCE=5_2_route finishes the routed top without its ECO stage,
+# for a run that says so in its record
+TOP_FINAL_SOURCE ?= 5_3_eco_route
+
+$(TOP_BUILD)/6_final.hash: top-force | $(TOP_BUILD)/$(TOP_FINAL_SOURCE).odb
+	$(call top_stamp,$(TOP_BUILD)/$(TOP_FINAL_SOURCE).odb $(TOP_FLOW)/final.tcl $(TOP_SETUP) $(TOP_SDC))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.hash
-	$(call top_run,$(TOP_BUILD)/6_final.log,$(TOP_ENV) openroad -no_init -exit $(TOP_FLOW)/final.tcl)
+	$(call top_run,$(TOP_BUILD)/6_final.log,$(TOP_ENV) FINAL_SOURCE=$(TOP_FINAL_SOURCE) openroad -no_init -exit $(TOP_FLOW)/final.tcl)
 
 top-final-image: $(TOP_BUILD)/6_final.png
 
