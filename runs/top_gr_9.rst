@@ -45,21 +45,47 @@ Three extra iterations of global routing on the tree stage's database
      - 211
      - 122
 
-The column is clear. What remains is the mouth of the channel between
-partitions 1 and 2, where the last write stage of port 2 sat in the
-corridor's cell band, 30 um wide under the 10.8 um channel: its 334 wires
-closed in to the channel across the partitions' corners, where the top has
-no horizontal layer (usage 1 at capacity 0 in most entries), and the
-channel's foot has three vertical tracks in the gcell at partition 2's
-edge. About 270 nets cross the channel at mid-height, well within its
-capacity. The full global route of the stage ran its extra iterations
-slowly (27 of 50 in 47 minutes) and was left running beside ``top_gr_10``,
-which fences the write stages of ports 1 and 2 into the feet of their
-channels.
+The column is clear. What remains after three iterations is the mouth of
+the channel between partitions 1 and 2, where the last write stage of port
+2 sits in the corridor's cell band, 30 um wide under the 10.8 um channel:
+its 334 wires close in to the channel across the partitions' corners, where
+the top has no horizontal layer (usage 1 at capacity 0 in most entries),
+and the channel's foot has three vertical tracks in the gcell at partition
+2's edge. About 270 nets cross the channel at mid-height, well within its
+capacity.
 
-Not judged here: timing after global routing, since the stage did not end.
-After the tree's setup repair (slow corner alone, placement parasitics)
-the worst path is -42.6 ps, as in ``top_gr_8``; with both corners loaded
-after the hold repair the stage's report reads -80.5 ps on port 4's read
-pointer synchronizer bound, and its PCS figures are not valid there
-(generated clock latency mixes the corners).
+The stage's own global route (50 extra iterations allowed) ended in its
+first round with no overflow on any layer after 29 extra iterations, 52
+minutes in all, and found no antenna violation:
+
+::
+
+  Total        30652845       3671045           11.98%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 2195148 um
+
+A fence of the two write stages into the feet of their channels (run
+``top_gr_10``) was started beside it and stopped in placement, to give this
+run's detailed routing the machine; it is not judged.
+
+Timing at global route, one corner a session with global-route parasitics
+(400g, est.):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow (SS)
+     - fast (FF)
+   * - setup WNS / TNS
+     - -42.6 ps / -4.03 ns
+     - +140.6 ps / 0
+   * - hold WNS
+     - -16.3 ps
+     - -41.5 ps (fabric inputs, see run ``top_hold_1``)
+   * - PCS outputs, worst port (setup / hold)
+     - -5.8 ps (port 3) / -16.3 ps (port 2)
+     - +140.6 ps / -7.0 ps (port 2)
+
+The stage's own reports load both corners in one session, which mixes the
+forwarded clocks' latencies, so their PCS figures (setup -403.1 ps, hold
+-341.0 ps) are not used. Detailed routing started from this database.
