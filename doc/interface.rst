@@ -514,13 +514,14 @@ which are held stable by the ring side while ``reg_req`` is 1.
      - in
      - read side of the FIFO in reset (frame restart)
    * - ``end_ren``, ``end_raddr``
-     - 1, 6
+     - 1, 3
      - out
-     - read of the end-offset macro
+     - read of word ``end_raddr`` of the end-offset macro, registered
    * - ``end_rdata``
-     - 8
+     - 64
      - in
-     - ``fab_end`` of the entry, one cycle after the read
+     - the word read, from the edge that samples the read; byte j (bits 8j+7
+       to 8j) is the ``fab_end`` of entry 8 x ``end_raddr`` + j
    * - ``pay_ren``, ``pay_raddr``
      - 1, 6
      - out
@@ -565,3 +566,82 @@ which are held stable by the ring side while ``reg_req`` is 1.
      - 1, 4, 4
      - in, in, out
      - scan chains of the partition
+
+End-offset reads
+~~~~~~~~~~~~~~~~
+
+Word r of the end-offset macro holds the ``fab_end`` of FIFO entries 8r to
+8r+7, entry 8r+j in byte j. The top ties address bits 5 to 3 of the macro to
+0 and drives ``end_raddr`` onto bits 2 to 0, and the word read is
+``end_rdata`` whole.
+
+The partition reads the macro ahead of the entry that it sends. It keeps a
+lookahead pointer ``L`` of 7 bits, the next entry whose ``fab_end`` it has not
+read, and the write pointer ``W``, the binary value of ``wr_gray`` in the
+previous cycle. ``b`` is the cursor (the entry of the next frame byte to send)
+with its three low bits cleared. A read is decided in a cycle t in which all
+of these hold:
+
+- ``restart`` is low, and the registered copy of ``rst_n`` is high,
+- ``L`` differs from ``W``,
+- ``(L - b) mod 128`` is less than 32.
+
+The read names word ``L[5:3]`` and takes ``n`` entries, bytes ``L[2:0]`` to
+``L[2:0] + n - 1`` of the word, where::
+
+   n = min((W - L) mod 128, 8 - L[2:0])
+
+``L`` advances by ``n`` at the end of cycle t.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - at the pins
+     - inside the partition
+   * - t
+     -
+     - read decided, ``L`` advances
+   * - t+1
+     - ``end_ren`` = 1, ``end_raddr`` = ``L[5:3]`` of cycle t
+     -
+   * - t+2
+     - ``end_rdata`` holds the word, from the edge that ends cycle t+1
+     - the ``n`` bytes are written into the skid buffer at the edge that ends
+       cycle t+2
+   * - t+3
+     -
+     - the scheduler plans with the ``n`` entries
+
+``end_ren`` is 0 in every cycle after a cycle with no read decided, and
+``end_raddr`` is then of no meaning. Words are read in pointer order, one a
+cycle at most, in every cycle that the rule allows, so the order is fixed and
+none of it is free. A word is read again when ``W`` had stopped inside it,
+for the entries that ``W`` has passed since. Between two resets no byte is
+taken twice in a lap, no byte of an entry at or past ``W`` is taken, and no
+register of the partition loads a byte that it does not take.
+
+``core_clk`` can write a byte of the word that the macro reads at the same
+edge. Only the written byte can change, under the write mask, and it belongs
+to an entry at or past ``W``. Every byte that the partition takes is
+therefore the value written before its entry reached ``W``, and the written
+byte, which reads as its old or its new value, is not taken.
+
+No read is decided in a cycle with ``restart`` high, so ``end_ren`` is 0 in
+the cycle after it. ``restart`` also clears ``L`` and drops every read in
+flight, whose entries never count as landed. ``rst_n`` does the same one cycle
+later, because the partition registers it once. After either,
+``L`` is 0, and the write side is still in reset, since it leaves reset only
+after the read side. ``W`` is therefore 0 in the first cycle after the reset,
+and the first read, of word 0, is decided in the first cycle in which ``W``
+differs from 0, with ``n`` the smaller of ``W`` and 8.
+
+The rule is the same at both rates. While ``port_clk`` is held low for a
+change of source nothing is read, and ``W`` can move by up to 64 entries when
+the clock returns.
+
+At the pins a testbench can check that ``end_ren`` is 0 in each cycle that
+follows a cycle with ``restart`` high, that between two resets ``end_raddr``
+of each read is the word of the read before or the next word (modulo 8), and
+that a word is read only when the FIFO holds an entry of it that has been
+written and not yet freed.
