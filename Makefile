@@ -22,7 +22,8 @@ model-test:
 
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/bmtx.json'))['files']))")
 
-# unread bits (end macro bits 63 to 8, reg_wdata above bit 0, the top scan inputs) are left by the interface; any other warning fails
+# unread bits: reg_wdata above bit 0 and the top scan inputs are left by the interface, and the
+# scheduler and the statistics read only some bits of a few records; any other warning fails
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module bmtx $(RTL_FILES) sim/*.v
 

@@ -611,6 +611,9 @@ The read names word ``L[5:3]`` and takes ``n`` entries, bytes ``L[2:0]`` to
        cycle t+2
    * - t+3
      -
+     - the scheduler registers its view of the ``n`` entries
+   * - t+4
+     -
      - the scheduler plans with the ``n`` entries
 
 ``end_ren`` is 0 in every cycle after a cycle with no read decided, and

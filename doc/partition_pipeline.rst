@@ -17,10 +17,10 @@ Units
    * - unit
      - function
    * - ``bmtx_port_rdctl``
-     - lookahead reads of the end-offset macro into an eight-entry skid
-       buffer, the skid contents after the current write, next values of the
-       issued and completed end-offset read counts, payload read address
-       register, free pointer and ``rd_gray``
+     - word reads of the end-offset macro on the lookahead pointer into a
+       skid buffer of four words, the nine skid entries from the cursor on,
+       the landed count and the next value of the issued count, payload read
+       address register, free pointer and ``rd_gray``
    * - ``bmtx_port_sched``
      - frame machine, start word and deficit idle count, pad length,
        registered skid view, window slot bookkeeping and payload read choice,
@@ -186,8 +186,8 @@ The next frame is ready when its end entry is in the skid buffer, or at least
 four of its entries are. In the beat that ends a frame, an entry whose
 end-offset read has been issued also counts towards the four, because it has
 been written to the FIFO. The next frame can begin two entries past the cursor
-there, and the skid buffer then holds only three of its entries while a long
-frame streams. When the gap rule puts the start word into the next beat,
+there, and a read reaches the scheduler's view only four cycles after it is
+decided. When the gap rule puts the start word into the next beat,
 issued entries count in that idle beat as well, because the fourth entry can
 still be on its way from the end-offset macro there. A frame that is ready in
 the beat of the terminate therefore keeps its start word. It starts at the
@@ -218,9 +218,10 @@ error characters. When the terminate is in word 0, the encoder replaces word
 ``restart`` ends a frame whose data or pad is still to be sent with an error
 word in word 0 of the current beat and a terminate in word 1. A frame whose
 terminate falls in the current beat ends normally. While ``restart`` is high
-the cursor, the skid buffer, the window flags and the discard state are
-cleared and no frame starts. The statistics count of a frame is made in the
-cycle in which its terminate beat is loaded into the PCS register.
+the cursor, the lookahead with its reads in flight, the window flags and the
+discard state are cleared and no frame starts. The statistics count of a
+frame is made in the cycle in which its terminate beat is loaded into the PCS
+register.
 
 Rate change
 -----------
@@ -277,8 +278,11 @@ changes a planned beat.
 * The skid view is held in registers: the five end-offset entries from the
   cursor on, and flags that tell how many entries past the cursor are present
   and issued. They are loaded from candidates for every cursor step of 0 to
-  4 entries. The read control supplies the skid contents after its current
-  write and its counts without restart, which the scheduler applies itself.
+  4 entries. The read control supplies the nine skid entries from the cursor
+  on, the landed count and the next issued count. The counts leave out
+  restart, which the scheduler applies itself. ``end_rdata`` arrives 300 ps
+  into the cycle and loads only the skid buffer, so a landing reaches the
+  view one cycle later.
 * A start is worked out in full for each of the five places where the next
   frame can begin and each of the five start words: the head take, the reads
   it needs, the cursor step, the pad limit and the plan fields of the head.

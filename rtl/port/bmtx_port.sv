@@ -7,8 +7,8 @@ module bmtx_port
   input  logic         rst_n,
   input  logic         restart,
   output logic         end_ren,
-  output logic [5:0]   end_raddr,
-  input  logic [7:0]   end_rdata,
+  output logic [2:0]   end_raddr,
+  input  logic [63:0]  end_rdata,
   output logic         pay_ren,
   output logic [5:0]   pay_raddr,
   input  logic [319:0] pay_rdata,
@@ -35,9 +35,9 @@ module bmtx_port
   logic [6:0]   cursor;
   logic         read_request;
   logic [5:0]   read_entry;
-  logic [6:0]   skid_done_next;
+  logic [6:0]   skid_landed;
   logic [6:0]   skid_issued_next;
-  logic [63:0]  skid_data_next;
+  logic [71:0]  skid_view;
   logic         capture_valid;
   logic [1:0]   capture_slot;
   plan_t        plan;
@@ -86,9 +86,9 @@ module bmtx_port
     .cursor        (cursor),
     .read_request  (read_request),
     .read_entry    (read_entry),
-    .skid_done_next   (skid_done_next),
+    .skid_landed      (skid_landed),
     .skid_issued_next (skid_issued_next),
-    .skid_data_next   (skid_data_next),
+    .skid_view        (skid_view),
     .capture_valid (capture_valid),
     .capture_slot  (capture_slot)
   );
@@ -100,9 +100,9 @@ module bmtx_port
     .rate_want    (rate_want),
     .rate_sel     (rate_sel),
     .rate_busy    (rate_busy),
-    .skid_done_next   (skid_done_next),
+    .skid_landed      (skid_landed),
     .skid_issued_next (skid_issued_next),
-    .skid_data_next   (skid_data_next),
+    .skid_view        (skid_view),
     .cursor       (cursor),
     .read_request (read_request),
     .read_entry   (read_entry),

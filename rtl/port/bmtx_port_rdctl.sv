@@ -4,32 +4,36 @@ module bmtx_port_rdctl (
   input  logic        restart,
   input  logic [6:0]  wr_gray,
   output logic        end_ren,
-  output logic [5:0]  end_raddr,
-  input  logic [7:0]  end_rdata,
+  output logic [2:0]  end_raddr,
+  input  logic [63:0] end_rdata,
   output logic        pay_ren,
   output logic [5:0]  pay_raddr,
   output logic [6:0]  rd_gray,
   input  logic [6:0]  cursor,
   input  logic        read_request,
   input  logic [5:0]  read_entry,
-  output logic [6:0]  skid_done_next,
+  output logic [6:0]  skid_landed,
   output logic [6:0]  skid_issued_next,
-  output logic [63:0] skid_data_next,
+  output logic [71:0] skid_view,
   output logic        capture_valid,
   output logic [1:0]  capture_slot
 );
 
-  logic       reset_n;
-  logic [6:0] write_pointer;
-  logic [6:0] write_binary;
-  logic [6:0] lookahead;
-  logic [6:0] skid_done;
-  logic       lookahead_ready;
-  logic       lookahead_go;
-  logic [63:0] skid_data;
-  logic       end_pending;
-  logic [2:0] end_pending_slot;
-  logic [6:0] free_pointer;
+  logic        reset_n;
+  logic [6:0]  write_pointer;
+  logic [6:0]  write_binary;
+  logic [6:0]  lookahead;
+  logic [6:0]  lookahead_last;
+  logic [6:0]  landed;
+  logic        lookahead_ready;
+  logic        lookahead_go;
+  logic        write_in_word;
+  logic        landing;
+  logic [7:0]  landing_bytes;
+  logic [63:0] skid [4];
+  logic [1:0]  view_word [2];
+  logic [7:0]  view_pair [16];
+  logic [6:0]  free_pointer;
 
   // rst_n comes late in the cycle from the synchronizer at the top, so it is
   // registered before it fans out
@@ -50,47 +54,90 @@ module bmtx_port_rdctl (
     end
   end
 
-  // lookahead reads of the end-offset macro, at most eight entries past the cursor
-  assign lookahead_ready = (lookahead != write_pointer) && (7'(lookahead - cursor) < 7'd8);
+  // word reads of the end-offset macro, up to 32 entries from the cursor's word
+  assign lookahead_ready = (lookahead != write_pointer) && (7'(lookahead - {cursor[6:3], 3'b000}) < 7'd32);
   assign lookahead_go = !restart && lookahead_ready;
 
-  // The scheduler registers its counts from the next values. They leave out
-  // reset and restart, which the scheduler applies itself, so the late restart
-  // input stays off the arithmetic.
-  assign skid_issued_next = lookahead + {6'b0, lookahead_ready};
-  assign skid_done_next = skid_done + {6'b0, end_pending};
+  // A read takes the rest of its word, or stops at the write pointer when that
+  // lies in the same word. The pointer is never more than 64 entries ahead, so
+  // equal word numbers mean the same lap.
+  assign write_in_word = write_pointer[6:3] == lookahead[6:3];
+
+  // The scheduler registers the issued count from its next value. That leaves
+  // out reset and restart, which the scheduler applies itself, so the late
+  // restart input stays off the arithmetic.
+  always_comb begin
+    if (!lookahead_ready) begin
+      skid_issued_next = lookahead;
+    end else if (write_in_word) begin
+      skid_issued_next = write_pointer;
+    end else begin
+      skid_issued_next = {4'(lookahead[6:3] + 4'd1), 3'b000};
+    end
+  end
+
+  // The lookahead of the cycle before is the first entry of the read at the
+  // pins, and one cycle later the end of the read that lands.
+  assign end_raddr = lookahead_last[5:3];
+  assign skid_landed = landed;
 
   always_ff @(posedge clk) begin
     if (!reset_n || restart) begin
       lookahead <= '0;
-      skid_done <= '0;
+      lookahead_last <= '0;
+      landed <= '0;
       end_ren <= 1'b0;
-      end_pending <= 1'b0;
+      landing <= 1'b0;
     end else begin
       lookahead <= skid_issued_next;
-      skid_done <= skid_done_next;
+      lookahead_last <= lookahead;
+      landed <= lookahead_last;
       end_ren <= lookahead_go;
-      end_pending <= end_ren;
+      landing <= end_ren;
     end
-    end_raddr <= lookahead[5:0];
-    end_pending_slot <= end_raddr[2:0];
   end
 
-  // skid buffer, entry modulo eight
-  // Each slot has its own decoded enable instead of a variable part-select
+  // bytes that the landing read took
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      landing_bytes[j] = landing && (3'(j) >= landed[2:0]) && ((lookahead_last[2:0] == 3'd0) || (3'(j) < lookahead_last[2:0]));
+    end
+  end
+
+  // skid buffer, entry e in byte e[2:0] of word e[4:3]
+  // Each byte has its own decoded enable instead of a variable part-select
   // write. Yosys turns that write into a shift by a negative amount, and the
   // Verilog netlist written from it is then simulated wrongly by Verilator.
-  always_comb begin
-    skid_data_next = skid_data;
-    for (int s = 0; s < 8; s++) begin
-      if (end_pending && (end_pending_slot == 3'(s))) begin
-        skid_data_next[8*s +: 8] = end_rdata;
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 4; w++) begin
+      for (int j = 0; j < 8; j++) begin
+        if (landing_bytes[j] && (landed[4:3] == 2'(w))) begin
+          skid[w][8*j +: 8] <= end_rdata[8*j +: 8];
+        end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    skid_data <= skid_data_next;
+  // Entries cursor to cursor + 8, taken from the skid buffer alone. end_rdata
+  // arrives late in the cycle, so it only loads the skid buffer, and the
+  // scheduler sees a landing one cycle after it.
+  always_comb begin
+    view_word[0] = cursor[4:3];
+    view_word[1] = 2'(cursor[4:3] + 2'd1);
+    for (int h = 0; h < 2; h++) begin
+      for (int j = 0; j < 8; j++) begin
+        view_pair[8*h+j] = '0;
+        for (int w = 0; w < 4; w++) begin
+          view_pair[8*h+j] = view_pair[8*h+j] | ({8{view_word[h] == 2'(w)}} & skid[w][8*j +: 8]);
+        end
+      end
+    end
+    for (int m = 0; m < 9; m++) begin
+      skid_view[8*m +: 8] = '0;
+      for (int j = 0; j < 8; j++) begin
+        skid_view[8*m +: 8] = skid_view[8*m +: 8] | ({8{cursor[2:0] == 3'(j)}} & view_pair[j+m]);
+      end
+    end
   end
 
   // payload reads, captured into window slot (entry modulo four) two edges later

@@ -7,9 +7,9 @@ module bmtx_port_sched
   input  logic        rate_want,
   output logic        rate_sel,
   output logic        rate_busy,
-  input  logic [6:0]  skid_done_next,
+  input  logic [6:0]  skid_landed,
   input  logic [6:0]  skid_issued_next,
-  input  logic [63:0] skid_data_next,
+  input  logic [71:0] skid_view,
   output logic [6:0]  cursor,
   output logic        read_request,
   output logic [5:0]  read_entry,
@@ -48,7 +48,6 @@ module bmtx_port_sched
 
   // frame machine state
   logic [6:0]  cursor_entry;
-  logic [7:0]  cursor_slot;
   logic [5:0]  cursor_byte;
   logic [1:0]  phase;
   logic        first_beat;
@@ -232,9 +231,7 @@ module bmtx_port_sched
   logic [2:0]  deficit_next;
   logic        discard_next;
   plan_t       plan_next;
-  logic [7:0]  window_entry [8];
   logic [6:0]  step_entry [2];
-  logic [7:0]  step_slot [2];
   logic [5:0]  step_present [2];
   logic [5:3]  step_issued [2];
   logic [3:0]  step_loaded [3];
@@ -900,21 +897,14 @@ module bmtx_port_sched
   // Skid view, counts and window slots at the next cursor, for a step without
   // a start and for the step of a start. The start selects one as the last step.
   always_comb begin
-    for (int m = 0; m < 8; m++) begin
-      window_entry[m] = '0;
-      for (int j = 0; j < 8; j++) begin
-        window_entry[m] = window_entry[m] | ({8{cursor_slot[j]}} & skid_data_next[8*((j + m) % 8) +: 8]);
-      end
-    end
     for (int d = 0; d < 5; d++) begin
-      done_ahead[d] = skid_done_next - cursor_entry - 7'(d);
+      done_ahead[d] = skid_landed - cursor_entry - 7'(d);
       issued_ahead[d] = skid_issued_next - cursor_entry - 7'(d);
     end
     for (int v = 0; v < 2; v++) begin
       logic [4:0] step;
       step = (v == 1) ? start_step : quiet_advance;
       step_entry[v] = '0;
-      step_slot[v] = '0;
       step_present[v] = '0;
       step_issued[v] = '0;
       for (int k = 0; k < 5; k++) begin
@@ -923,7 +913,6 @@ module bmtx_port_sched
       for (int d = 0; d < 5; d++) begin
         if (step[d]) begin
           step_entry[v] = step_entry[v] | 7'(cursor_entry + 7'(d));
-          step_slot[v] = step_slot[v] | 8'({cursor_slot, cursor_slot} >> (8 - d));
           for (int k = 0; k < 6; k++) begin
             step_present[v][k] = step_present[v][k] | (done_ahead[d] > 7'(k));
           end
@@ -931,7 +920,7 @@ module bmtx_port_sched
             step_issued[v][k] = step_issued[v][k] | (issued_ahead[d] > 7'(k));
           end
           for (int k = 0; k < 5; k++) begin
-            step_info[v][k] = step_info[v][k] | window_entry[(d + k) % 8];
+            step_info[v][k] = step_info[v][k] | skid_view[8*(d + k) +: 8];
           end
         end
       end
@@ -957,15 +946,13 @@ module bmtx_port_sched
   always_ff @(posedge clk) begin
     if (clear) begin
       cursor_entry <= '0;
-      cursor_slot <= 8'd1;
       present <= '0;
       issued <= '0;
       for (int k = 0; k < 5; k++) begin
-        info[k] <= skid_data_next[8*k +: 8];
+        info[k] <= skid_view[8*k +: 8];
       end
     end else if (start) begin
       cursor_entry <= step_entry[1];
-      cursor_slot <= step_slot[1];
       present <= step_present[1];
       issued <= step_issued[1];
       for (int k = 0; k < 5; k++) begin
@@ -973,7 +960,6 @@ module bmtx_port_sched
       end
     end else begin
       cursor_entry <= step_entry[0];
-      cursor_slot <= step_slot[0];
       present <= step_present[0];
       issued <= step_issued[0];
       for (int k = 0; k < 5; k++) begin

@@ -126,8 +126,8 @@ module bmtx (
   logic [PORTS-1:0]       fifo_credit;
   logic [PORTS-1:0]       fifo_ready;
   logic [PORTS-1:0]       end_ren;
-  logic [5:0]             end_raddr [PORTS];
-  logic [7:0]             end_rdata [PORTS];
+  logic [2:0]             end_raddr [PORTS];
+  logic [63:0]            end_rdata [PORTS];
   logic [PORTS-1:0]       pay_ren;
   logic [5:0]             pay_raddr [PORTS];
   logic [319:0]           pay_rdata [PORTS];

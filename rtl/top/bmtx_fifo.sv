@@ -8,8 +8,8 @@ module bmtx_fifo (
   output logic         ready,
   input  logic         port_clk,
   input  logic         end_ren,
-  input  logic [5:0]   end_raddr,
-  output logic [7:0]   end_rdata,
+  input  logic [2:0]   end_raddr,
+  output logic [63:0]  end_rdata,
   input  logic         pay_ren,
   input  logic [5:0]   pay_raddr,
   output logic [319:0] pay_rdata,
@@ -29,7 +29,7 @@ module bmtx_fifo (
   logic [6:0] owed;
   logic       credit_issue;
   logic [63:0] end_word;
-  logic [63:0] end_read_word;
+  logic [63:0] end_mask;
 
   // write pointer
   always_ff @(posedge core_clk) begin
@@ -71,22 +71,26 @@ module bmtx_fifo (
     );
   end
 
-  // end offset macro
-  assign end_word = {56'd0, write_end};
+  // end offset macro, eight entries a word
+  // Only the entry's own byte is written, because the other bytes of the word
+  // can still hold entries that the read side has not taken or freed.
+  assign end_word = {8{write_end}};
+
+  for (genvar j = 0; j < 8; j++) begin : g_end_mask
+    assign end_mask[8*j +: 8] = {8{write_pointer[2:0] == 3'(j)}};
+  end
 
   bmtx_ram64x64 u_end_ram (
     .write_clk     (core_clk),
     .write_enable  (write_valid),
-    .write_address (write_pointer[5:0]),
+    .write_address ({3'b000, write_pointer[5:3]}),
     .write_data    (end_word),
-    .write_mask    ({64{1'b1}}),
+    .write_mask    (end_mask),
     .read_clk      (port_clk),
     .read_enable   (end_ren),
-    .read_address  (end_raddr),
-    .read_data     (end_read_word)
+    .read_address  ({3'b000, end_raddr}),
+    .read_data     (end_rdata)
   );
-
-  assign end_rdata = end_read_word[7:0];
 
   // read pointer back in core_clk
   bmtx_sync #(.WIDTH(7), .STAGES(3)) u_read_gray_sync (
