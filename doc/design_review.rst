@@ -172,29 +172,28 @@ marked not yet run does not exist yet.
        frame is ready, and the gap rule puts its start word in that beat.
        The beat needs both the end entry and the next frame's first entry,
        but the payload macros give one read a cycle, so the start goes to
-       word 0 of the next beat and D is cleared. On the current RTL,
-       +test=boundary_mixed +seed=36 fails this way at port 1. A 90-byte
+       word 0 of the next beat and D is cleared. Before the word reads of
+       the end-offset macro, +test=boundary_mixed +seed=36 fails this way at
+       port 1. A 90-byte
        frame ends at byte 5 of entry 47 (end byte 0x85), its terminate is
        byte 18 of the beat, and the 3,210-byte frame behind it, whose fourth
        entry was written 75.8 ns before, starts 22 bytes after the
-       terminate instead of 6. The word reads of
-       the end-offset macro do not remove this. A trial build of them as
-       specified, with the scheduler unchanged (not kept), passes 56 of
-       seeds 1 to 60 against 34 on the current RTL. Seeds 9, 13, 14 and 36
-       fail in the same way, and seed 13 is the seed of the bench's
-       boundary run, which the current RTL passes.
+       terminate instead of 6. The word reads of the end-offset macro do
+       not remove this. With them, +test=boundary_mixed fails this way for
+       seeds 1, 12, 13 and 36 of 1 to 60, against 26 failing seeds before.
+       Seed 13 is the seed of the bench's boundary run, which passed
+       before. Every beat of a running frame needs one new entry, and a
+       frame's first entry is read at most one cycle before its beat, so no
+       cycle is free for the second read while frames follow each other
+       without an idle beat. In seed 13 before the change, the long frame
+       ahead of the failing pair ran one payload entry ahead of its beats,
+       so its terminate's beat found the end entry already read. With the
+       word reads it runs without that lead.
      - high
-     - Every beat of a running frame needs one new entry, and a frame's
-       first entry is read at most one cycle before its beat, so no cycle
-       is free for the second read while frames follow each other without
-       an idle beat. The interface specification gets an exception to the
-       start rule for this case, in which the frame may start in word 0 of
-       the next beat with D cleared. The model's schedule and the bench's
-       gap check take the same exception, and the late start stays listed
-       as pending until both of its causes are covered.
+     - open: a payload read lead of one entry (not yet designed)
      - cases run with generated cases of this kind (an end at byte 5 with
        bit 7 set, in an entry that the last beat sends from its byte 0,
        first as the beat's second entry and then as its first, followed by
        a ready frame whose start word falls in that beat), compared with
-       the model, and the boundary run with boundary_mixed seeds 9, 14 and
+       the model, and the boundary run with boundary_mixed seeds 1, 12 and
        36 added (not yet run)

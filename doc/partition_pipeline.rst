@@ -152,7 +152,8 @@ One payload read is made per cycle, chosen in this order:
    present, not in the window and does not hold the first byte of a frame.
 
 Prefetch lets the beat that ends one frame and starts the next find both of
-its new entries in place. Entries that hold a frame's first byte are read no
+its new entries in place, when an earlier beat left a read free (see Frame
+machine for a case without one). Entries that hold a frame's first byte are read no
 earlier than the beat that first uses them, which keeps the latency bound
 without a second read in back-to-back traffic. The exception is an entry that
 is also the second entry of a frame which starts in the entry before it. It is
@@ -194,14 +195,15 @@ the beat of the terminate therefore keeps its start word. It starts at the
 earliest word that the gap rule allows, and the deficit idle count is then
 updated. A frame that is not ready at that word starts in word 0 of the first
 beat in which it is ready, and the count is cleared. A start is put off by one
-beat, and the count cleared, only when its first data beat would still need
-two payload reads in one cycle (see the read order above). The read order
-leaves this to a head whose entries arrive in the skid buffer just before the
-start, and the frame then starts one beat after the first word at which it is
-ready. In the partition testbench every such case is a frame that was not
-ready in the cycle before, after an underrun abort whose successor arrives
-while the aborted frame is discarded. No frame that was ready at its earliest
-start word starts late there.
+beat, and the count cleared, when its first data beat would still need two
+payload reads in one cycle (see the read order above). This happens to a head
+whose entries arrive in the skid buffer just before the start. It also
+happens to a ready frame whose start word falls in the beat that sends the
+first bytes of the previous frame's end entry, when the rest of that entry is
+empty and every beat before it needed a read of its own, as in frames that
+follow each other without an idle beat. The beat then needs the end entry and
+the next frame's first entry. That case breaks the start rule of the
+interface specification and is open (DR16 in Bourke-MTX design review).
 
 Underrun, errors and restart
 ----------------------------
