@@ -153,13 +153,17 @@ module bmtx_port_rdctl (
     capture_slot <= pay_raddr[1:0];
   end
 
-  // an entry is freed one edge after the cursor passes it, after its last macro read
+  // An entry is freed after the cursor passes it, after its last macro read.
+  // The cursor can step two entries in a beat, and rd_gray may change one bit
+  // a cycle, so the freed pointer follows it one entry at a time.
   always_ff @(posedge clk) begin
     if (!reset_n || restart) begin
       free_pointer <= '0;
       rd_gray <= '0;
     end else begin
-      free_pointer <= cursor;
+      if (free_pointer != cursor) begin
+        free_pointer <= free_pointer + 7'd1;
+      end
       rd_gray <= free_pointer ^ (free_pointer >> 1);
     end
   end
