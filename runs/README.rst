@@ -287,3 +287,47 @@ and DRC is the detailed router's count at its last iteration.
      - 
      - 
      - 
+   * - top_hold_1
+     - c746cc5 (RTL), 9fb0cd5 (flow)
+     - bmtx
+     - tree stage of top_gr_8 timed one corner a session; hold repair at FF alone tried and not taken (est.)
+     - 39,516
+     - -40.2 (fabric inputs, SS alone)
+     - 
+     - -35.9 (FF alone)
+     - 
+     - 
+     - top core less the notch
+   * - top_cts_root_1
+     - c746cc5 (RTL), 84cd68b (flow)
+     - bmtx
+     - core_clk tree trials on the scan stage of top_gr_9; none taken (est.)
+     - 
+     - 
+     - 
+     - -97.4 to -76.3 (fabric inputs before hold repair, FF alone)
+     - 
+     - 
+     - top core less the notch
+   * - top_gr_9
+     - c746cc5 (RTL), de9dbab (flow)
+     - bmtx
+     - PCS turns over the whole notch corner; global route with no overflow (est.)
+     - 39,746
+     - -42.6 (global route, SS alone)
+     - -4.03 (SS alone)
+     - -41.5 (FF alone)
+     - 0 (29 extra iterations)
+     - see top_route_2
+     - 382,638 (die box)
+   * - port_gr_5
+     - 0a324c8 (RTL), d81cf4d (flow)
+     - bmtx_port
+     - end-offset word reads, rate_sel on the PCS edge; through global route
+     - 46,023
+     - -27.5
+     - -0.77
+     - +12.0
+     - 0
+     - not run
+     - 11,781 (die box)
