@@ -230,6 +230,7 @@ module bmtx_port_tb;
   int rest_empty_percent = 10;
   int stall_percent = 0;
   int stall_max = 0;
+  int trickle = 0;
 
   function automatic Frame new_frame(int length);
     Frame f;
@@ -267,10 +268,14 @@ module bmtx_port_tb;
       packer.add(f, rng.chance(rest_empty_percent), rng.chance(pause_percent) ? rng.range(1, pause_max) : 0,
                  stall_entry, stall_cycles);
       f.make_line();
+      if (trickle > 0) f.stalled = 1;
       expected.push_back(f);
       frames_left--;
     end
-    while (packer.done.size() > 0) pending.push_back(packer.done.pop_front());
+    while (packer.done.size() > 0) begin
+      if (packer.done[0].stall_after < trickle) packer.done[0].stall_after = trickle;
+      pending.push_back(packer.done.pop_front());
+    end
   endfunction
 
   // checks at the partition pins, once per port_clk cycle
@@ -721,10 +726,12 @@ module bmtx_port_tb;
                             bit [15:0] want_data);
     bit [1:0] status;
     bit [15:0] data;
+    string access;
     reg_access(write, address, value, status, data);
+    access = write ? "write" : "read";
     if (status != want_status || data != want_data)
-      fail($sformatf("%s of %03h: status %0d data %04h, status %0d data %04h expected", write ? "write" : "read",
-                     address, status, data, want_status, want_data));
+      fail($sformatf("%s of %03h: status %0d data %04h, status %0d data %04h expected", access, address, status, data,
+                     want_status, want_data));
   endtask
 
   task automatic read_counter(int i, output bit [63:0] value);
@@ -968,19 +975,28 @@ module bmtx_port_tb;
     rest_empty_percent = 15;
     stall_percent = 10;
     stall_max = 60;
-    traffic(600);
-    wait_quiet(200000);
+    traffic(1500);
+    wait_quiet(400000);
     check_counters();
     set_rate(1);
+    traffic(1000);
+    wait_quiet(400000);
+
+    // entries a port cycle apart at 200G, so the reads meet the write pointer
+    trickle = 1;
+    traffic(500);
+    wait_quiet(400000);
+    trickle = 0;
+    check_counters();
     traffic(500);
     port_cycles(rng.range(200, 2000));
     reg_expect(1, 12'h000, 16'h0000, 2'd0, 16'h0000);
-    wait_quiet(200000);
+    wait_quiet(400000);
     port_cycles(200);
     if (clock_rate != 0) fail("rate 0 not applied after the traffic");
     stall_percent = 0;
-    traffic(300);
-    wait_quiet(200000);
+    traffic(1000);
+    wait_quiet(400000);
     check_counters();
   endtask
 
@@ -1039,7 +1055,7 @@ module bmtx_port_tb;
       u_end_macro.mem[i] = {rng.next(), rng.next()};
     end
 
-    limit = 400000.0;
+    limit = 2000000.0;
     fork
       begin
         #(limit);
