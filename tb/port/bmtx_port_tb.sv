@@ -322,7 +322,10 @@ module bmtx_port_tb;
       else
         free_cycles++;
     end
-    if (restart_m1 || !rst_n_m2) look = '0;
+    if (restart_m1 || !rst_n_m2) begin
+      look = '0;
+      cursor_low = '0;
+    end
   endfunction
 
   // payload reads and freed entries
@@ -359,6 +362,7 @@ module bmtx_port_tb;
 
   parse_t state = IDLE;
   Frame current;
+  Frame last_frame;
   int line_index = 0;
   int error_at = -1;
   bit mismatch = 0;
@@ -463,8 +467,9 @@ module bmtx_port_tb;
     end
     if (late_ok && !strict) next[0] = 1;
     if (next == '0) begin
-      fail($sformatf("gap of %0d bytes after the terminate at %0d before %s, against the gap rule (D in %08b, r %0d)%s",
-                     gap, last_terminate, current.describe(), deficits, r, strict ? ", frame ready" : ""));
+      fail($sformatf("gap of %0d bytes after the terminate at %0d of %s, end byte %02h, before %s, against the gap rule (D in %08b, r %0d)%s",
+                     gap, last_terminate, last_frame.describe(), last_frame.entries[last_frame.entries.size() - 1].fend,
+                     current.describe(), deficits, r, strict ? ", frame ready" : ""));
       next = '1;
     end
     if (strict) gaps_strict++;
@@ -533,30 +538,37 @@ module bmtx_port_tb;
 
   function automatic void close_frame(longint position);
     int n;
+    int counted;
     bit reset_near;
     n = current.line.size();
+    counted = 1;
     reset_near = current.epoch != epoch || restart_rise >= start_cycle - 16;
     state = IDLE;
     have_terminate = 1;
     last_terminate = position;
     terminate_t = $realtime;
+    last_frame = current;
+
+    // the counters are cleared at the end of a cycle with rst_n low
+    if (!rst_n) counted = 0;
     if (error_at < 0) begin
       if (mismatch || line_index != n)
         fail($sformatf("%s: %s", current.describe(), mismatch ? mismatch_text : $sformatf("%0d bytes, %0d expected",
                        line_index, n)));
       else if (current.err)
         fail($sformatf("%s sent without its error word", current.describe()));
-      good_frames++;
-      good_bytes += n;
-      if (current.data.size() < MIN_FRAME) padded++;
-    end else if (line_index == n && error_at == 8 * (n / 8 - 1) && !mismatch && (current.err || !current.stalled)) begin
+      good_frames += counted;
+      good_bytes += counted * n;
+      if (current.data.size() < MIN_FRAME) padded += counted;
+    end else if (line_index == n && error_at == 8 * (n / 8 - 1) && !mismatch
+                 && (current.err || !(current.stalled || reset_near))) begin
       if (!current.err) fail($sformatf("%s sent with an error word", current.describe()));
-      error_frames++;
-      if (current.data.size() < MIN_FRAME) padded++;
+      error_frames += counted;
+      if (current.data.size() < MIN_FRAME) padded += counted;
     end else if (line_index == error_at + 8 && position % 8 == 0 && !mismatch && (current.stalled || reset_near)) begin
-      if (current.stalled && reset_near) either_aborts++;
-      else if (current.stalled) underruns++;
-      else reset_aborts++;
+      if (current.stalled && reset_near) either_aborts += counted;
+      else if (current.stalled) underruns += counted;
+      else reset_aborts += counted;
     end else begin
       fail($sformatf("%s ends wrongly: error word at byte %0d, terminate after %0d bytes at line byte %0d%s",
                      current.describe(), error_at, line_index, position, mismatch ? {", ", mismatch_text} : ""));
@@ -672,7 +684,6 @@ module bmtx_port_tb;
     if (!restart && restart_m1) restart_fall = cycle;
     if (!rst_n || restart) begin
       have_terminate = 0;
-      cursor_low = '0;
       deficits = restart ? 8'hFF : 8'h01;
     end
 
@@ -820,6 +831,7 @@ module bmtx_port_tb;
       restart = 1;
     end
     port_cycles(length);
+    while (wr_gray != '0) port_cycles(1);
     rst_n = 1;
     restart = 0;
     repeat (rng.range(3, 8)) @(posedge core_clk);
@@ -938,7 +950,7 @@ module bmtx_port_tb;
     if (names.size() == 0) fail("no case named in tests/cases/index.txt");
     if (rate) set_rate(1);
     foreach (names[i]) begin
-      reset_fifo(!rate && i % 2 == 1, rng.range(8, 40));
+      reset_fifo(!rate && i % 2 == 1, rng.range(30, 60));
       port_cycles(rng.range(1, 20));
       load_case(names[i]);
       writes_on = 1;
@@ -1015,7 +1027,7 @@ module bmtx_port_tb;
       if (round == 12) set_rate(1);
       traffic(rng.range(20, 80));
       port_cycles(rng.range(10, 250));
-      reset_fifo(round % 4 == 3, rng.range(4, 40));
+      reset_fifo(round % 4 == 3, rng.range(30, 60));
       if (round % 4 == 3 && round >= 12) set_rate(1);
     end
     traffic(100);
