@@ -281,7 +281,9 @@ Latency
 
 From the payload read of the FIFO entry that holds the first byte of a frame
 to the register that sends the start word's beat to the PCS there are at most
-8 ``port_clk_N`` cycles.
+8 ``port_clk_N`` cycles. They are counted from the edge at which the macro
+samples the last read of that entry before the beat to the edge that loads the
+beat into ``pcs_data_N``.
 
 Rates
 -----
@@ -537,7 +539,8 @@ which are held stable by the ring side while ``reg_req`` is 1.
    * - ``rd_gray``
      - 7
      - out
-     - read pointer of freed entries, Gray code, registered
+     - read pointer of freed entries, Gray code, registered, at most one entry
+       further each cycle
    * - ``reg_req``
      - 1
      - in
@@ -645,3 +648,18 @@ follows a cycle with ``restart`` high, that between two resets ``end_raddr``
 of each read is the word of the read before or the next word (modulo 8), and
 that a word is read only when the FIFO holds an entry of it that has been
 written and not yet freed.
+
+Payload reads
+~~~~~~~~~~~~~
+
+A payload read names entry ``pay_raddr`` of the five payload macros in a cycle
+with ``pay_ren`` at 1, and ``pay_rdata`` holds the entry from the edge that
+ends that cycle. A read names only an entry that the FIFO holds, one that
+``W`` has passed in that cycle and that ``rd_gray`` of the cycle before has not
+freed. The order of the reads, and how often an entry is read, are free within
+the bound of the Latency section.
+
+An entry is freed by its last payload read, so ``rd_gray`` passes an entry only
+after every read of it. ``rd_gray`` moves by at most one entry a cycle, because
+it crosses to ``core_clk`` in Gray code and the crossing relies on one bit
+changing at a time (Bourke-MTX specification, Crossings).
