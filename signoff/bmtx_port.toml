@@ -23,6 +23,14 @@ sdc = ["constraints/bmtx_port.sdc"]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
 
+# the partition alone at its pins, with the FIFO's write side, macros and pointer synchronizers modelled
+[[extra_bench]]
+top = "bmtx_port_tb"
+files = ["tb/port/bmtx_port_tb_pkg.sv", "tb/port/bmtx_port_tb.sv"]
+plusargs = ["+test=cases", "+test=cases200 +seed=2", "+test=traffic +seed=1", "+test=traffic +seed=3",
+            "+test=restart +seed=3"]
+timescale = "1ns/1ps"
+
 # the partition answers only good (0) or no register (2); the top's ring node gives
 # status 1 for a port in reset
 [[allow]]

@@ -376,7 +376,6 @@ module bmtx_port_tb;
   bit after_rate = 0;
   longint rate_cycle = -100;
   longint restart_rise = -100;
-  longint restart_fall = -100;
   bit restart_seen = 0;
   bit reset_active = 0;
   longint reset_low_cycle = -100;
@@ -681,7 +680,6 @@ module bmtx_port_tb;
       restart_rise = cycle;
       restart_seen = 1;
     end
-    if (!restart && restart_m1) restart_fall = cycle;
     if (!rst_n || restart) begin
       have_terminate = 0;
       deficits = restart ? 8'hFF : 8'h01;
@@ -869,7 +867,6 @@ module bmtx_port_tb;
     int count_out;
     Frame f;
     Entry x;
-    int first;
     int offset;
     for (int i = 0; i < 256; i++) case_in[i] = '0;
     for (int i = 0; i < 2048; i++) case_out[i] = '0;
@@ -888,15 +885,11 @@ module bmtx_port_tb;
 
     // frames back from the entries
     f = null;
-    first = 0;
     for (int k = 0; k < count_in; k++) begin
       x = new(case_in[k][319:0]);
       x.fend = case_in[k][327:320];
       offset = int'(x.fend[5:0]);
-      if (f == null) begin
-        f = new_frame(0);
-        f.first_offset = first;
-      end
+      if (f == null) f = new_frame(0);
       f.entries.push_back(x);
       if (f.entries.size() == 4) f.threshold = x;
       if (offset != 63) begin
@@ -907,7 +900,6 @@ module bmtx_port_tb;
         f.make_line();
         expected.push_back(f);
         f = null;
-        first = 0;
         if (!x.fend[7] && offset < ENTRY_BYTES - 1) begin
           f = new_frame(0);
           f.first_offset = offset + 1;
