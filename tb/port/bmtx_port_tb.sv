@@ -350,7 +350,7 @@ module bmtx_port_tb;
         fail($sformatf("rd_gray moves from entry %0d to %0d in one cycle", rd_m1, rd_now));
       else if (7'(w_m1 - rd_m1) == 0 || 7'(w_m1 - rd_m1) > 7'(DEPTH))
         fail($sformatf("rd_gray frees entry %0d, which was not written (W %0d)", rd_m1, w_m1));
-      frees++;
+      frees += int'(7'(rd_now - rd_m1));
     end
     if (7'(w_now - rd_now) > 7'(DEPTH))
       fail($sformatf("rd_gray at %0d is past the write pointer %0d", rd_now, w_now));
