@@ -331,3 +331,14 @@ and DRC is the detailed router's count at its last iteration.
      - 0
      - not run
      - 11,781 (die box)
+   * - top_route_2
+     - c746cc5 (RTL), de9dbab (flow)
+     - bmtx
+     - routed and finished without the ECO stage; sign-off in part: parasitics, electrical and slack fail (est.)
+     - 39,746
+     - -267.6 (sign-off, 400g SS)
+     - -26.49 (sign-off, 400g SS)
+     - -34.4 (sign-off, 400g FF)
+     - 0 (top_gr_9)
+     - 2
+     - 382,638 (die box)

@@ -64,16 +64,52 @@ pins of the ``pcs_turn`` nets as not found, because the turn buffers and
 their nets share the name ``pcs_turn`` with a number; those nets' wires
 are not in these figures.
 
+Sign-off on this database
+-------------------------
+
+``signoff run signoff/bmtx.toml --only
+routing,antenna,parasitics,slack,clocks,electrical -j 8`` on the final
+database and GDS, from the checkout of the run (the routing and clocks
+groups had not reported when this record was written):
+
+::
+
+  FAIL  parasitics   0 of 3 items passed, 391 s
+        fail SS: 1079 of 48275 loaded nets have no or partial parasitics (unrouted or open?): pcs_turn9181, ...
+  FAIL  electrical   10 of 19 items passed, 392 s
+        fail slew/400g/SS: 572 pins over; worst g_port[7].u_clkmux.u_tmux_a.u_mux/B2 8.248 ns (at most 0.32)
+  FAIL  slack        40 of 54 items passed, 392 s
+        fail setup/400g/SS: -0.2676 ns ... to g_port[2].u_fifo.g_payload[3].u_ram.u_macro/wdata_in[47]; 828 of 17594 endpoints miss
+        fail output_setup/400g/SS: -0.076093 ns (at least 0), u_port3/pcs_data[264] to pcs_data_3[264]; 29 of 2912 endpoints miss
+        fail hold/400g/FF: -0.034409 ns ... fab_data_3[3] to g_port[3].u_fab_in.data_stage[0][3]$_DFF_P_/D; 1197 of 17272 endpoints miss
+        fail hold/shift/SS: -0.30963 ns ... scan_in[34] to g_port[0].u_fifo.u_write_gray_sync.g_bit[2].u_stage0/SI; 1157 of 17516 endpoints miss
+
+- parasitics: the 1,079 nets of the PCS turn buffers have no parasitics in
+  sign-off's extraction, the same name collision that the SPEF reader
+  shows above.
+- electrical: the scan_clk inputs of the clock test muxes of the far ports
+  have no buffer (8.2 ns of slew at port 7); the flow's scan_clk branch
+  balancing covers the functional clock pins only.
+- slack: setup as above; hold at the fabric inputs at every corner (run
+  ``top_hold_1``); shift-mode hold from the top's scan inputs into the
+  FIFO synchronizers' scan inputs (-309.6 ps, 1,157 endpoints).
+
+``make top-clock-report`` on the final database (one mode and corner a
+session, extracted top wires): port_clk insertion at most 524.6 ps (200g
+SS) and skew at most 67.4 ps, both met; core_clk skew 100.6 ps at SS
+(limit 80) and 65.9 ps at FF; 822 of the 2,648 fabric registers lie more
+than 30 ps from the core_clk mean at SS, the earliest 39.9 ps early.
+
 Not done in this run
 --------------------
 
 The ECO stage, flat timing, the scan and rate-switch simulations on these
-netlists, and a full sign-off run. Sign-off's checks run on this database
-are given in ``top_route_2`` of the runs table with what they found.
+netlists, and sign-off's drc, lvs, ir, power, gatesim and logic checks.
 
 Next
 ----
 
 Fence port 1's and port 2's last write stages into the feet of their
 channels (run ``top_gr_10``, not judged), give the turn buffers and their
-nets distinct names, and shorten core_clk's tree (run ``top_hold_1``).
+nets distinct names, buffer scan_clk to every test mux, and shorten
+core_clk's tree (run ``top_hold_1``).
