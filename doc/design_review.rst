@@ -188,12 +188,22 @@ marked not yet run does not exist yet.
        without an idle beat. In seed 13 before the change, the long frame
        ahead of the failing pair ran one payload entry ahead of its beats,
        so its terminate's beat found the end entry already read. With the
-       word reads it runs without that lead.
+       word reads it runs without that lead. On the RTL of commit 391810c,
+       whose read pointer steps one entry a cycle, seeds 1, 12, 13, 33, 36
+       and 37 of 1 to 60 fail this way.
      - high
-     - open: a payload read lead of one entry (not yet designed)
-     - cases run with generated cases of this kind (an end at byte 5 with
-       bit 7 set, in an entry that the last beat sends from its byte 0,
-       first as the beat's second entry and then as its first, followed by
-       a ready frame whose start word falls in that beat), compared with
-       the model, and the boundary run with boundary_mixed seeds 1, 12 and
-       36 added (not yet run)
+     - A payload read lead of one entry (Bourke-MTX specification, Payload
+       read lead). A payload read can name every entry that the lookahead
+       has passed, and a cycle whose read no beat needs reads ahead, up to
+       three entries past the cursor, also an entry that holds a frame's
+       first byte, which the age check reads again before its start. A
+       running frame then reads each entry one beat before its use, and the
+       beat of this case reads only the next frame's first entry. The window
+       keeps its four slots. Traffic whose entries outnumber its beats, such
+       as a run of 81-byte frames that each end with bit 7 set, still uses
+       up the reads and starts late, since one read a cycle cannot keep up
+       with it. That remains open against the start rule of the interface
+       specification.
+     - boundary_mixed seeds 1 to 60 at 200G, of which seeds 1, 12, 13, 33,
+       36 and 37 fail this way on the RTL of commit 391810c; the boundary
+       run carries seed 13

@@ -657,10 +657,18 @@ Payload reads
 
 A payload read names entry ``pay_raddr`` of the five payload macros in a cycle
 with ``pay_ren`` at 1, and ``pay_rdata`` holds the entry from the edge that
-ends that cycle. A read names only an entry that the FIFO holds, one that
-``W`` has passed in that cycle and that ``rd_gray`` of the cycle before has not
-freed. The order of the reads, and how often an entry is read, are free within
-the bound of the Latency section.
+ends that cycle. At most one read is made a cycle. A read names only an entry
+that the FIFO holds, one that ``W`` has passed in that cycle and that
+``rd_gray`` of the cycle before has not freed.
+
+The partition reads ahead of its beats, so that the beat which ends a frame
+can spend its read on the next frame's first entry. A read that the pins show
+in cycle q names an entry at most three entries past the cursor of the beat
+that ``pcs_data`` carries in cycle q + 7. That cursor is the entry that holds
+the first frame byte of that beat, or, for a beat without frame bytes, the
+first frame byte sent after it. Within these rules and the bound of the
+Latency section, the order of the reads and how often an entry is read are
+free.
 
 An entry is freed by its last payload read, so ``rd_gray`` passes an entry only
 after every read of it. ``rd_gray`` moves by at most one entry a cycle, because

@@ -23,8 +23,8 @@ Units
        address register, free pointer and ``rd_gray``
    * - ``bmtx_port_sched``
      - frame machine, start word and deficit idle count, pad length,
-       registered skid view, window slot bookkeeping and payload read choice,
-       applied rate
+       registered skid view and lookahead flags, window slot bookkeeping and
+       payload read choice with its lead, applied rate
    * - ``bmtx_port_parse``
      - plan delay, capture of the payload read data into four window slots,
        window byte sources, byte masks and one-hot rotation selects in two
@@ -99,26 +99,27 @@ places that byte. The scheduler knows whether the slot of each entry near the
 cursor was read in the last cycle or the one before, and reads that entry
 again in the beat's own cycle or in one of the two cycles before it when it
 is older. Entries other than the first one of a frame are not bound by the
-limit. The start word is in the beat with the first byte or in the beat before
-it, so the start word is never later than the first byte.
+limit, and the read lead takes them one to three cycles before their beats.
+The start word is in the beat with the first byte or in the beat before it,
+so the start word is never later than the first byte.
 
 The worst cases need no extra stage, because every beat takes the same path
 through the fixed pipeline and only the read age varies:
 
 * Back-to-back frames. The entry that holds the first byte of the next frame
-  is never prefetched (see below), so it is read in the cycle of the beat that
-  places the first byte or at most 2 cycles before it, and the latency is 6
-  to 8 cycles.
+  is read in the cycle of the beat that places the first byte or at most 2
+  cycles before it, and the latency is 6 to 8 cycles. When a read ahead has
+  taken it earlier, the age check reads it again (see below).
 * Padding. The pad and FCS beats of a short frame lie between its last byte
   and the first byte of the next frame, and the entry that holds both can be
   read for the first frame several cycles too early. The age check reads it
   again, which counts from the last read.
 * The three-entry beat. A beat that ends one frame and starts the next uses
   the two entries of the ending frame and the first entry of the next one.
-  When the entries of the ending frame were prefetched in earlier cycles, the
-  beat needs at most the one read of the first entry in its own cycle, which
-  serves it at the base latency of 6 cycles. Otherwise the start is put off
-  (see the frame machine).
+  The read lead has read the entries of the ending frame in earlier cycles,
+  so the beat needs at most the one read of the first entry in its own cycle,
+  which serves it at the base latency of 6 cycles. Without a lead the start
+  is put off (see the frame machine).
 
 The partition contains an assertion of the limit. Each window slot has an
 age counted from the payload read that filled it. The beat with a frame's first
@@ -148,16 +149,29 @@ One payload read is made per cycle, chosen in this order:
 #. the second entry of the next frame, when it is not in the window,
 #. the first entry of the next frame again, when it would be too old for a
    start in the next beat,
-#. a prefetch of the lowest of the three entries after the cursor that is
-   present, not in the window and does not hold the first byte of a frame.
+#. a read ahead of the lowest of the three entries after the cursor that the
+   lookahead has passed, that is not in the window and does not hold the
+   first byte of a frame,
+#. a read ahead of the lowest of those three entries, also one that holds
+   the first byte of a frame.
 
-Prefetch lets the beat that ends one frame and starts the next find both of
-its new entries in place, when an earlier beat left a read free (see Frame
-machine for a case without one). Entries that hold a frame's first byte are read no
-earlier than the beat that first uses them, which keeps the latency bound
-without a second read in back-to-back traffic. The exception is an entry that
-is also the second entry of a frame which starts in the entry before it. It is
-prefetched, and it is read again for its own frame when it is too old.
+Items 4 to 7 name an entry once the lookahead has passed it, which is two
+cycles before its end offset lands. The scheduler keeps a flag for each of
+the six entries from the cursor on, loaded from the issued count like the
+flags of the start threshold. Items 1 to 3 need the end offsets and wait for
+them.
+
+The reads ahead give the read lead of the specification (Payload read lead).
+A running frame that once had a free read takes each entry one beat before
+the beat that first uses it, so the beat that ends one frame and starts the
+next finds the end entry in place and reads the next frame's first entry in
+its own cycle. Item 6 comes before item 7 because an entry that holds a
+frame's first byte and is read more than 2 cycles before its start is read
+again. Item 7 only fills a cycle that would otherwise make no read, and the
+age check of items 1 and 5 reads such an entry again when its start comes.
+Without item 7, a running frame whose next entries all held first bytes left
+that read unused, and in traffic without idle beats it then ran with no lead
+up to the beat of DR16.
 
 Items 4 and 5 apply between frames: in pad, FCS and idle beats, in the beat
 that ends a frame without starting the next one, and in the cycle that ends
@@ -200,10 +214,10 @@ payload reads in one cycle (see the read order above). This happens to a head
 whose entries arrive in the skid buffer just before the start. It also
 happens to a ready frame whose start word falls in the beat that sends the
 first bytes of the previous frame's end entry, when the rest of that entry is
-empty and every beat before it needed a read of its own, as in frames that
-follow each other without an idle beat. The beat then needs the end entry and
-the next frame's first entry. That case breaks the start rule of the
-interface specification and is open (DR16 in Bourke-MTX design review).
+empty and the running frame has no read lead. The beat then needs the end
+entry and the next frame's first entry. The lead removes this case when a
+read has been free since the last beat that spent the lead, and traffic whose
+entries outnumber its beats leaves none (DR16 in Bourke-MTX design review).
 
 Underrun, errors and restart
 ----------------------------
