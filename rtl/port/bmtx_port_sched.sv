@@ -64,10 +64,11 @@ module bmtx_port_sched
   logic [2:0]  deficit;
   logic        discard;
 
-  // skid entries from the cursor on, and how many of them are present or issued
+  // skid entries from the cursor on, and which of them have landed or been
+  // passed by the lookahead
   logic [7:0]  info [5];
   logic [5:0]  present;
-  logic [5:3]  issued;
+  logic [5:0]  issued;
 
   // window slots of the entries from the cursor on
   logic [3:0]  loaded;
@@ -199,6 +200,7 @@ module bmtx_port_sched
 
   // payload read
   logic [3:0]  prefetch;
+  logic [3:0]  ahead;
   logic        waiting;
   logic        discard_end;
   logic [2:0]  head_entry;
@@ -233,7 +235,7 @@ module bmtx_port_sched
   plan_t       plan_next;
   logic [6:0]  step_entry [2];
   logic [5:0]  step_present [2];
-  logic [5:3]  step_issued [2];
+  logic [5:0]  step_issued [2];
   logic [3:0]  step_loaded [3];
   logic [3:0]  step_fresh [3];
   logic [3:0]  step_fresh_next_beat [3];
@@ -647,9 +649,14 @@ module bmtx_port_sched
   // Payload read priority. It is chosen for a beat without a start candidate,
   // for a candidate that does not start and for a start, and the candidate and
   // the start select one at the end.
+  // Reads that no beat needs yet take entries that the lookahead has passed,
+  // two cycles before their end offsets land. A cycle that nothing else claims
+  // reads ahead, so a running frame keeps a lead of one entry, and entries with
+  // a frame's first byte come last there because they are read again when too old.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      prefetch[k] = (k != 0) && present[k] && !loaded[k] && !held[k];
+      ahead[k] = (k != 0) && issued[k] && !loaded[k];
+      prefetch[k] = ahead[k] && !held[k];
     end
     // Between frames, and in the beat that ends a frame without a start, the
     // second entry of the next frame is read even if it holds the first byte
@@ -661,19 +668,19 @@ module bmtx_port_sched
     head_missing = 1'b0;
     if (discard_end) begin
       head_entry = {2'b0, skips(info[0][7], info[0][5:0])} + 3'd1;
-      head_prefetch_quiet = present[head_entry] && !loaded[head_entry[1:0]]
+      head_prefetch_quiet = issued[head_entry] && !loaded[head_entry[1:0]]
                             && !(skips(info[0][7], info[0][5:0]) && has_end(info[1][5:0]));
       head_prefetch_start = head_prefetch_quiet;
     end else begin
       head_entry = next_relative + 3'd1;
-      head_missing = present[head_entry] && !loaded[head_entry[1:0]] && !next_first_end;
+      head_missing = issued[head_entry] && !loaded[head_entry[1:0]] && !next_first_end;
       head_prefetch_quiet = head_missing && (waiting || (end_beat && !discard && !restart));
       head_prefetch_start = head_missing && waiting;
     end
     // A start reads its own first entry when that is too old, so a refresh in
     // the start's choice would spend the cycle's read that a later beat of
     // three entries needs for its prefetch.
-    refresh = waiting && !in_data && present[0] && !fresh_next_beat[0];
+    refresh = waiting && !in_data && issued[0] && !fresh_next_beat[0];
     for (int r = 0; r < 3; r++) begin
       read_choice[r] = 3'b100;
       if (!restart && (x_need != 4'd0)) begin
@@ -686,6 +693,8 @@ module bmtx_port_sched
         read_choice[r][1:0] = '0;
       end else if (!restart && !discard && (prefetch != 4'd0)) begin
         read_choice[r][1:0] = lowest(prefetch[2:0]);
+      end else if (!restart && !discard && (ahead != 4'd0)) begin
+        read_choice[r][1:0] = lowest(ahead[2:0]);
       end else begin
         read_choice[r] = '0;
       end
@@ -916,7 +925,7 @@ module bmtx_port_sched
           for (int k = 0; k < 6; k++) begin
             step_present[v][k] = step_present[v][k] | (done_ahead[d] > 7'(k));
           end
-          for (int k = 3; k < 6; k++) begin
+          for (int k = 0; k < 6; k++) begin
             step_issued[v][k] = step_issued[v][k] | (issued_ahead[d] > 7'(k));
           end
           for (int k = 0; k < 5; k++) begin
