@@ -60,6 +60,46 @@ def deficit_cases():
     raise RuntimeError("no split of the deficit circuit fits the FIFO")
 
 
+# entry and byte of the first byte of each frame, as pack() places them
+
+def first_bytes(frames):
+    entry = 0
+    offset = 0
+    places = []
+    for index, frame in enumerate(frames):
+        length = len(frame.data)
+        if offset > 0 and offset + length <= model.ENTRY_BYTES:
+            entry += 1
+            offset = 0
+        places.append((entry, offset))
+        entry += (offset + length) // model.ENTRY_BYTES
+        offset = (offset + length) % model.ENTRY_BYTES
+        if (frame.pause or index == len(frames) - 1) and offset > 0:
+            entry += 1
+            offset = 0
+    return places
+
+
+# Which entry of its terminate's beat the end entry of frame index is, when
+# the beat sends that entry's first bytes, the rest of the entry is empty and
+# the next frame's start word falls in the same beat (DR16), else None.
+
+def late_start_beat(frames, index):
+    slots = model.schedule(frames)
+    first_entry, first_offset = first_bytes(frames)[index]
+    last = first_offset + len(frames[index].data) - 1
+    if not frames[index].pause or last % model.ENTRY_BYTES == model.ENTRY_BYTES - 1:
+        return None
+    end_first = model.ENTRY_BYTES * (last // model.ENTRY_BYTES) - first_offset
+    if end_first <= 0:
+        return None
+    beat = slots[index].terminate // model.BEAT_BYTES
+    position = slots[index].start + model.WORD_BYTES + end_first
+    if position // model.BEAT_BYTES != beat or slots[index + 1].start // model.BEAT_BYTES != beat:
+        return None
+    return "first" if position % model.BEAT_BYTES == 0 else "second"
+
+
 def build_cases():
     cases = []
 
@@ -146,6 +186,20 @@ def build_cases():
             (43, 0), (69, 0), (84, 0), (61, 0), (62, 0), (66, 1), (34, 1), (55, 1), (42, 0)]
     rng_slot = random.Random(61)
     add("open_read_slot", [model.Frame(payload(rng_slot, n), False, bool(pause)) for n, pause in spec])
+
+    # a long frame, then 86 bytes ending at byte 5 of an entry with the rest empty, whose terminate's beat
+    # sends that entry from its byte 0 and holds the start word of the frame behind it
+    rng_late = random.Random(16)
+    for kind in ("second", "first"):
+        for length in range(1000, 1400):
+            frames = [model.Frame(payload(rng_late, length), False, True),
+                      model.Frame(payload(rng_late, 86), False, True),
+                      model.Frame(payload(rng_late, 400))]
+            if late_start_beat(frames, 1) == kind:
+                add("late_start_%s" % kind, frames)
+                break
+        else:
+            raise RuntimeError("no long frame puts the end entry first or second in its beat")
     return cases
 
 
