@@ -204,6 +204,12 @@ marked not yet run does not exist yet.
        up the reads and starts late, since one read a cycle cannot keep up
        with it. That remains open against the start rule of the interface
        specification.
-     - boundary_mixed seeds 1 to 60 at 200G, of which seeds 1, 12, 13, 33,
-       36 and 37 fail this way on the RTL of commit 391810c; the boundary
-       run carries seed 13
+     - boundary run, which goes on with boundary_mixed seeds 1, 12, 33, 36
+       and 37 after seed 13. Each fails this way on the RTL of commit
+       391810c and passes with the lead, as do seeds 1 to 200 at 200G (run
+       bench_dr16). Cases late_start_second and late_start_first (the end
+       entry as the beat's second and first entry) in the cases runs of both
+       benches pass with and without the lead, because a case starts from an
+       empty FIFO and reads ahead while its first frame waits. The limit of
+       one read a cycle has no test in the run list (probe in run
+       bench_dr16), and boundary_mixed is not run at 400G

@@ -221,6 +221,17 @@ and DRC is the detailed router's count at its last iteration.
      - 
      - 
      - 
+   * - bench_dr16
+     - 73197dc (RTL), 58b90e4 (bench)
+     - both
+     - RTL simulation and sign-off's bench, coverage and mutants; boundary run passes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - top_gr_4
      - c746cc5 (RTL), b682b5c (flow)
      - bmtx
