@@ -149,6 +149,92 @@ def build_cases():
     return cases
 
 
+# A frame ends at byte 5 of an entry with the rest empty (end byte 0x85), and the beat of its terminate sends
+# that entry from byte 0, as the beat's second entry or as its first. The next frame starts in the next entry
+# and the gap rule puts its start word in the same beat, so the beat needs two new entries. One-entry frames
+# lead, since each takes 2.1 beats, until every later frame's fourth or end entry lies at least READY_BEATS
+# beats ahead of the earliest start of that frame, counted from the first start, which comes after the first
+# write. Every such frame must then start at its earliest word at either rate.
+
+END_BYTE = 5
+LEAD_FRAMES = 24
+READY_BEATS = 20
+
+
+def threshold_entries(frames):
+    entries = model.pack(frames)
+    found = []
+    first = 0
+    shared = False
+    for frame in frames:
+        end = first + 1 if shared else first
+        while entries[end].end & 0x3F == model.NO_END:
+            end += 1
+        found.append(min(first + 3, end))
+        shared = not entries[end].end & model.EMPTY_BIT and entries[end].end & 0x3F < model.ENTRY_BYTES - 1
+        first = end if shared else end + 1
+    return found
+
+
+def start_offset(frames):
+    # byte of the entry at which the frame after these starts
+    end = model.pack(frames)[-1].end & 0x3F
+    last = frames[-1]
+    return 0 if last.pause or end == model.ENTRY_BYTES - 1 else end + 1
+
+
+def end_beat_pair(frames, slots, index):
+    # the end entry's byte 0 on the line, and whether it and the next start share the terminate's beat
+    a = slots[index]
+    b = slots[index + 1]
+    length = len(frames[index].data)
+    entry_zero = a.start + model.WORD_BYTES + length - 1 - END_BYTE
+    beat = a.terminate // model.BEAT_BYTES
+    shared = entry_zero // model.BEAT_BYTES == beat and b.start // model.BEAT_BYTES == beat
+    return entry_zero % model.BEAT_BYTES, shared
+
+
+def end_beat_case(seed, first):
+    rng = random.Random(seed)
+    frames = [model.Frame(payload(rng, rng.randint(1, 40)), False, True) for _ in range(LEAD_FRAMES)]
+    seen = set()
+    while True:
+        chosen = None
+        for attempt in range(4000):
+            spacer = model.Frame(payload(rng, rng.randint(1, 160)), False, rng.random() < 0.5)
+            offset = start_offset(frames + [spacer])
+            length = model.ENTRY_BYTES * rng.randint(1, 4) + END_BYTE + 1 - offset
+            if length < model.MIN_FRAME:
+                continue
+            ended = model.Frame(payload(rng, length), False, True)
+            ready = model.Frame(payload(rng, rng.randint(1, 200)), False, rng.random() < 0.5)
+            trial = frames + [spacer, ended, ready]
+            if len(model.pack(trial)) > FIFO_ENTRIES:
+                continue
+            slots = model.schedule(trial)
+            position, shared = end_beat_pair(trial, slots, len(trial) - 2)
+            if not shared or (position == 0) != first:
+                continue
+            base = slots[0].start // model.BEAT_BYTES
+            thresholds = threshold_entries(trial)
+            if any(slots[i].start // model.BEAT_BYTES - base - thresholds[i] < READY_BEATS
+                   for i in range(len(frames), len(trial))):
+                continue
+            kind = (position, slots[-2].deficit, slots[-1].start % model.BEAT_BYTES)
+            if kind in seen and attempt < 3000:
+                continue
+            seen.add(kind)
+            chosen = trial
+            break
+        if chosen is None:
+            return frames
+        frames = chosen
+
+
+def build_end_beat_cases():
+    return [("end_beat_second", end_beat_case(16, False)), ("end_beat_first", end_beat_case(17, True))]
+
+
 def write_cases(out, cases, index_name):
     rows = []
     for name, frames in cases:
@@ -181,6 +267,7 @@ def main(argv=None):
     os.makedirs(args.out, exist_ok=True)
 
     rows = write_cases(args.out, build_cases(), "index.txt")
+    rows += write_cases(args.out, build_end_beat_cases(), "end_beat.txt")
     for row in rows:
         print("%-18s %3d frames %3d entries %4d beats %8.3f %%" % row)
     return 0

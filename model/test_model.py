@@ -242,6 +242,54 @@ class CaseFiles(unittest.TestCase):
             self.assertEqual(beats, model.trim(model.wire(frames)), name)
             self.assertNotEqual(beats[0], model.Beat(bytes([7] * 40), (1 << 40) - 1), name)
 
+    # the end entry's byte 0, its byte 5 and the next start word all lie in the terminate's beat
+    def test_end_beat_cases(self):
+        for name, first in (("end_beat_second", False), ("end_beat_first", True)):
+            entries = model.read_entries(os.path.join(CASES, name + "_in.hex"))
+            self.assertEqual(end_beat_problems(entries, first), [], name)
+
+
+def end_beat_problems(entries, first, least=4, ready_beats=20):
+    frames = model.unpack(entries)
+    slots = model.schedule(frames)
+
+    # end entry and fourth or end entry of each frame
+    ends = []
+    thresholds = []
+    entry = 0
+    byte = 0
+    for frame in frames:
+        end = entry + (byte + len(frame.data) - 1) // model.ENTRY_BYTES
+        ends.append(end)
+        thresholds.append(min(entry + 3, end))
+        flags = entries[end].end
+        if flags & model.EMPTY_BIT or flags & 0x3F == model.ENTRY_BYTES - 1:
+            entry, byte = end + 1, 0
+        else:
+            entry, byte = end, (flags & 0x3F) + 1
+
+    problems = []
+    found = 0
+    base = slots[0].start // model.BEAT_BYTES
+    for index in range(len(frames) - 1):
+        if entries[ends[index]].end != model.EMPTY_BIT | 5:
+            continue
+        zero = slots[index].start + model.WORD_BYTES + len(frames[index].data) - 6
+        beat = slots[index].terminate // model.BEAT_BYTES
+        if zero // model.BEAT_BYTES != beat or slots[index + 1].start // model.BEAT_BYTES != beat:
+            continue
+        found += 1
+        if (zero % model.BEAT_BYTES == 0) != first:
+            problems.append("frame %d: end entry from beat byte %d" % (index, zero % model.BEAT_BYTES))
+        if len(frames[index].data) < model.MIN_FRAME:
+            problems.append("frame %d: padded" % index)
+        ahead = slots[index + 1].start // model.BEAT_BYTES - base - thresholds[index + 1]
+        if ahead < ready_beats:
+            problems.append("frame %d: fourth or end entry %d beats ahead of its start" % (index + 1, ahead))
+    if found < least:
+        problems.append("%d frames of the kind, %d expected" % (found, least))
+    return problems
+
 
 if __name__ == "__main__":
     unittest.main()
