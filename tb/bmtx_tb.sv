@@ -948,13 +948,11 @@ module bmtx_tb;
     note($sformatf("case %s on port %0d: %0d entries, %0d beats", name, n, count_in, count_out));
   endtask
 
-  task automatic read_case_index(output string names [$]);
+  task automatic read_case_index(input string index, output string names [$]);
     int fd;
     string text;
     string name;
-    string index;
     names.delete();
-    index = "tests/cases/index.txt";
     void'($value$plusargs("case_index=%s", index));
     fd = $fopen(index, "r");
     if (fd == 0) begin
@@ -969,11 +967,12 @@ module bmtx_tb;
     if (names.size() == 0) fail($sformatf("%s names no case", index));
   endtask
 
-  task automatic test_cases(bit corrupt);
+  // a port reset returns the port to 400G, so a 200G round sets the rate again after it
+  task automatic test_cases(bit corrupt, bit rate, string index);
     string names [$];
     realtime t0;
     bit all;
-    read_case_index(names);
+    read_case_index(index, names);
     common_start(real'(rng.range(48, 60)));
     for (int round = 0; round * PORTS < names.size(); round++) begin
       if (round > 0) begin
@@ -982,6 +981,10 @@ module bmtx_tb;
         for (int k = 0; k < PORTS; k++) port_reset_release(k);
         wait_ready(8'hFF, 500.0);
         #(120.0);
+      end
+      if (rate) begin
+        for (int k = 0; k < PORTS; k++) set_rate(k, 1, 0);
+        for (int k = 0; k < PORTS; k++) wait_rate(k, 1, 3000.0);
       end
       for (int k = 0; k < PORTS && round * PORTS + k < names.size(); k++)
         load_case(k, names[round * PORTS + k], corrupt && k == 0);
@@ -1666,7 +1669,10 @@ module bmtx_tb;
       "workload":   test_workload();
       "rate200":    test_rate200();
       "rateswitch": test_rateswitch();
-      "cases":      test_cases(inject);
+      "cases":      test_cases(inject, 0, "tests/cases/index.txt");
+      "cases200":   test_cases(inject, 1, "tests/cases/index.txt");
+      "end_beat":   test_cases(inject, 0, "tests/cases/end_beat.txt");
+      "end_beat200": test_cases(inject, 1, "tests/cases/end_beat.txt");
       "short":      test_short();
       "underrun":   test_underrun();
       "boundary":   test_boundary(110);
@@ -1759,7 +1765,8 @@ module bmtx_tb;
 
     init_crc_table();
     setup_seed(8.0);
-    if (inject && test_name != "cases") env[seed % PORTS].corrupt_next = 1;
+    if (inject && !(test_name inside {"cases", "cases200", "end_beat", "end_beat200"}))
+      env[seed % PORTS].corrupt_next = 1;
     $display("test %s seed %0d core_clk %0.3f ns", test_name, seed, core_period);
     start_clocks();
     fork
