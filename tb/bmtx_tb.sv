@@ -1123,18 +1123,39 @@ module bmtx_tb;
   // sets the terminate position and the start word of the frame after it. Every other long frame is followed
   // by a short one that is ready as well. With short pauses the long frame is ready at the terminate before it
   // too.
-  task automatic test_boundary(int pause_min);
+  //
+  // At 400G the fabric writes about one entry a port cycle and gains on the port only where the line needs
+  // more beats than fifo entries. Each long frame therefore follows 32 one-entry frames of 2.1 beats each,
+  // which leave the fifo about 35 entries ahead, enough for the frames behind the long one to be written
+  // 30 cycles before its terminate. They come from a stream of their own, so a seed sends the same long
+  // frames, short frames and pauses at both rates.
+  task automatic test_boundary(int pause_min, bit rate);
     Frame f;
+    Rng lead;
     int pairs;
     int length;
+    int lead_frames;
     longint timed;
+    longint timed_long;
     pairs = 48;
+    lead_frames = rate ? 0 : 32;
     common_start(real'(rng.range(48, 60)));
-    for (int k = 0; k < PORTS; k++) set_rate(k, 1, 0);
-    for (int k = 0; k < PORTS; k++) wait_rate(k, 1, 3000.0);
+    if (rate) begin
+      for (int k = 0; k < PORTS; k++) set_rate(k, 1, 0);
+      for (int k = 0; k < PORTS; k++) wait_rate(k, 1, 3000.0);
+    end
     for (int k = 0; k < PORTS; k++) begin
+      lead = new(64'(seed) * 64'h9E37_79B9 + 64'(k) + 64'h4000);
       env[k].gap_ready = 0;
+      env[k].gap_ready_long = 0;
+      // 3,200 bytes and the fcs, the shortest long frame on the line
+      env[k].long_bytes = 3204;
       for (int i = 0; i < pairs; i++) begin
+        for (int j = 0; j < lead_frames; j++) begin
+          f = new(k, lead.range(1, 40), 0, lead);
+          f.rest_empty = 1;
+          env[k].plan.push_back(f);
+        end
         f = new(k, 3200 + env[k].rng.range(0, 39), 0, env[k].rng);
         f.rest_empty = env[k].rng.chance(50);
         env[k].plan.push_back(f);
@@ -1155,11 +1176,17 @@ module bmtx_tb;
     end
     wait_quiet(8'hFF, 30000.0);
     timed = 0;
-    for (int k = 0; k < PORTS; k++) timed += env[k].gap_ready;
-    note($sformatf("%0d starts timed with the frame ready, behind %0d long frames", timed, pairs * PORTS));
-    if (timed < pairs * PORTS * 3 / 4)
+    timed_long = 0;
+    for (int k = 0; k < PORTS; k++) begin
+      timed += env[k].gap_ready;
+      timed_long += env[k].gap_ready_long;
+      env[k].long_bytes = 0;
+    end
+    note($sformatf("%0d starts timed with the frame ready, %0d of them behind the %0d long frames", timed, timed_long,
+                   pairs * PORTS));
+    if (timed_long < pairs * PORTS * 3 / 4)
       fail($sformatf("only %0d starts behind %0d long frames had the frame ready 30 cycles before the terminate",
-                     timed, pairs * PORTS));
+                     timed_long, pairs * PORTS));
     discover_stats(0);
     for (int k = 0; k < PORTS; k++) check_counters(k, 5);
   endtask
@@ -1675,8 +1702,10 @@ module bmtx_tb;
       "end_beat200": test_cases(inject, 1, "tests/cases/end_beat.txt");
       "short":      test_short();
       "underrun":   test_underrun();
-      "boundary":   test_boundary(110);
-      "boundary_mixed": test_boundary(20);
+      "boundary":   test_boundary(110, 1);
+      "boundary_mixed": test_boundary(20, 1);
+      "boundary400": test_boundary(110, 0);
+      "boundary_mixed400": test_boundary(20, 0);
       "resets":     test_resets();
       "minreset":   test_minreset();
       "restart":    test_restart();

@@ -274,6 +274,8 @@ package bmtx_tb_pkg;
     longint gap_checked;
     longint gap_late;
     longint gap_ready;
+    longint gap_ready_long;
+    int long_bytes;
     bit frame_late;
     real latency_min;
     real latency_max;
@@ -382,6 +384,8 @@ package bmtx_tb_pkg;
       gap_checked = 0;
       gap_late = 0;
       gap_ready = 0;
+      gap_ready_long = 0;
+      long_bytes = 0;
       frame_late = 0;
       latency_min = 0;
       latency_max = 0;
@@ -782,7 +786,10 @@ package bmtx_tb_pkg;
         end
         gap = int'(pos - last_terminate);
         gap_checked++;
-        if (next_frame_ready(now)) gap_ready++;
+        if (next_frame_ready(now)) begin
+          gap_ready++;
+          if (long_bytes > 0 && last_size >= long_bytes) gap_ready_long++;
+        end
         frame_late = gap != rule_gap;
         if (gap == rule_gap) begin
           deficit = rule_deficit;
