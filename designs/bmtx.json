@@ -190,7 +190,7 @@
    "+test=workload +seed=1",
    "+test=rate200 +seed=2",
    "+test=rateswitch +seed=3",
-   "+test=cases",
+   "+test=cases +then=end_beat:1,end_beat200:2",
    "+test=short +seed=5",
    "+test=underrun +seed=6",
    "+test=resets +seed=7",

@@ -180,20 +180,25 @@ marked not yet run does not exist yet.
        entry was written 75.8 ns before, starts 22 bytes after the
        terminate instead of 6. The word reads of the end-offset macro do
        not remove this. With them, +test=boundary_mixed fails this way for
-       seeds 1, 12, 13 and 36 of 1 to 60, against 26 failing seeds before.
-       Seed 13 is the seed of the bench's boundary run, which passed
-       before. Every beat of a running frame needs one new entry, and a
-       frame's first entry is read at most one cycle before its beat, so no
-       cycle is free for the second read while frames follow each other
-       without an idle beat. In seed 13 before the change, the long frame
+       seeds 1, 12, 13 and 36 of 1 to 60, against 26 failing seeds before,
+       and with the read pointer stepping one entry a cycle (commit
+       df8fc59) seeds 33 and 37 fail this way too. Seed 13 is the seed of
+       the bench's boundary run, which passed before. Every beat of a
+       running frame needs one new entry, and a frame's first entry is read
+       at most one cycle before its beat, so no cycle is free for the
+       second read while frames follow each other without an idle beat. In seed 13 before the change, the long frame
        ahead of the failing pair ran one payload entry ahead of its beats,
        so its terminate's beat found the end entry already read. With the
        word reads it runs without that lead.
      - high
      - open: a payload read lead of one entry (not yet designed)
-     - cases run with generated cases of this kind (an end at byte 5 with
-       bit 7 set, in an entry that the last beat sends from its byte 0,
-       first as the beat's second entry and then as its first, followed by
-       a ready frame whose start word falls in that beat), compared with
-       the model, and the boundary run with boundary_mixed seeds 1, 12 and
-       36 added (not yet run)
+     - boundary run, boundary_mixed seed 13 at 200G (fails). Cases
+       end_beat_second and end_beat_first in the cases run at 400G and
+       200G, generated cases of this kind (an end at byte 5 with bit 7 set,
+       in an entry that the last beat sends from its byte 0, as the beat's
+       second entry and as its first, followed by a ready frame whose start
+       word falls in that beat), compared with the model. They pass on the
+       RTL of commit df8fc59, because a case starts from an empty FIFO and
+       its reads run ahead, and so do +test=boundary_mixed400 seeds 1 to 60,
+       so the fault is shown at 200G only. The boundary run with seeds 1,
+       12 and 36 added is not yet run
