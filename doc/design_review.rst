@@ -180,12 +180,13 @@ marked not yet run does not exist yet.
        entry was written 75.8 ns before, starts 22 bytes after the
        terminate instead of 6. The word reads of the end-offset macro do
        not remove this. With them, +test=boundary_mixed fails this way for
-       seeds 1, 12, 13 and 36 of 1 to 60, against 26 failing seeds before.
-       Seed 13 is the seed of the bench's boundary run, which passed
-       before. Every beat of a running frame needs one new entry, and a
-       frame's first entry is read at most one cycle before its beat, so no
-       cycle is free for the second read while frames follow each other
-       without an idle beat. In seed 13 before the change, the long frame
+       seeds 1, 12, 13 and 36 of 1 to 60, against 26 failing seeds before,
+       and with the read pointer stepping one entry a cycle (commit
+       df8fc59) seeds 33 and 37 fail this way too. Seed 13 is the seed of
+       the bench's boundary run, which passed before. Every beat of a
+       running frame needs one new entry, and a frame's first entry is read
+       at most one cycle before its beat, so no cycle is free for the
+       second read while frames follow each other without an idle beat. In seed 13 before the change, the long frame
        ahead of the failing pair ran one payload entry ahead of its beats,
        so its terminate's beat found the end entry already read. With the
        word reads it runs without that lead. On the RTL of commit 391810c,
@@ -212,4 +213,7 @@ marked not yet run does not exist yet.
        benches pass with and without the lead, because a case starts from an
        empty FIFO and reads ahead while its first frame waits. The limit of
        one read a cycle has no test in the run list (probe in run
-       bench_dr16), and boundary_mixed is not run at 400G
+       bench_dr16). Cases end_beat_second and end_beat_first run the same
+       beat at 400G and 200G in the cases runs, and boundary_mixed400 (each
+       long frame behind 32 one-entry frames) passes seeds 1 to 60 at 400G
+       with and without the lead, so no run shows DR16 at 400G
