@@ -21,9 +21,23 @@ set_max_fanout 20 [current_design]
 
 # In shift the ports are budgeted against scan_clk at 10 ns, so delay added
 # to them here would go unchecked against the functional modes' setup. Their
-# hold is left to the functional repair, which sees both.
-set_false_path -hold -from [all_inputs]
-set_false_path -hold -to [all_outputs]
+# hold is left to the functional repair, which sees both. The scan ports are
+# the exception: the functional modes false-path them, so their shift hold
+# is repaired here or nowhere.
+set functional_inputs {}
+foreach port [all_inputs] {
+  if {![string match scan_in* [get_full_name $port]]} {
+    lappend functional_inputs $port
+  }
+}
+set functional_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_full_name $port]]} {
+    lappend functional_outputs $port
+  }
+}
+set_false_path -hold -from $functional_inputs
+set_false_path -hold -to $functional_outputs
 estimate_parasitics -placement
 
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]

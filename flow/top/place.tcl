@@ -226,13 +226,13 @@ for {set port 0} {$port <= 2} {incr port} {
     set x [expr {$column_west + ($i % $lanes + 0.5) * $lane}]
     set y [expr {$bottom + ($i / $lanes + 0.5) * $pitch}]
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [get_pins [lindex $bit 1]/A] -location [list $x $y] \
-      -buffer_name pcs_turn -net_name pcs_turn
+      -buffer_name pcs_turn_buffer -net_name pcs_turn_net
     incr i
     incr turns
   }
 }
 set turn_nets {}
-foreach cell [get_cells pcs_turn*] {
+foreach cell [get_cells pcs_turn_buffer*] {
   lappend turn_nets [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]
 }
 set_dont_touch $turn_nets
