@@ -243,13 +243,15 @@ foreach bterm [$block getBTerms] {
 }
 puts "scan pin buffers: $inserted"
 
-# Fanout of the scan enable, long chain wires, then the wider scan flops set
-# in rows. Every mode holds scan_en by case analysis, and repair_design leaves
-# a constant net alone, so the case is lifted here to give the enable its tree.
+# Fanout of the scan enable and the test mode, long chain wires, then the
+# wider scan flops set in rows. Every mode holds scan_en and scan_mode by case
+# analysis, and repair_design leaves a constant net alone, so the case is
+# lifted here to give both their trees (scan_mode reached the far clock test
+# muxes with 8.2 ns of slew in run top_route_2).
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 check_placement -verbose
 global_connect
