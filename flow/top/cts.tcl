@@ -53,6 +53,12 @@ foreach name {u_core_tmux.u_mux u_ring_tmux.u_mux} {
   resize [$block findInst $name] AO22x2_ASAP7_75t_L
 }
 
+# The core_clk test mux stands beside its pin, so that the pin's driver sees
+# no long wire and the core tree starts at the edge.
+set pin_box [[$block findBTerm core_clk] getBBox]
+set core_mux [$block findInst u_core_tmux.u_mux]
+$core_mux setLocation [expr {[$pin_box xMax] + [ord::microns_to_dbu 1.0]}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
 # The tree builder would put the FIFO macros on one tree with the partitions
 # and balance them to the partitions' pins, not to the registers inside. Their
 # clock pins are taken off here and hung on the register tree afterwards.
@@ -96,9 +102,8 @@ foreach net $roots {
 # builder's one H-tree over all of them is centred in the corridor, and
 # legalization moved its branch points far off their wires. Each area gets a
 # tree of its own instead, fed by a buffered line from the test mux, and the
-# areas are balanced once built. The south band is split where the lower
-# partitions begin, because its west end, under the channel, holds the
-# fabric stages of the upper ports.
+# areas are balanced once built. The south band's two areas, split where the
+# lower partitions begin, are fed together by one spine.
 proc edges {inst} {
   set box [$inst getBBox]
   return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
@@ -210,82 +215,147 @@ proc split_band {node iterms x0 x1 y} {
   return $segments
 }
 
-# Paths between the north band and the west end of the south band, the
-# fabric stages of ports 0 to 2, are derated in full on every stage their two
-# clock paths do not share. The lines share as much as the geometry allows.
-# One line runs east from the mux to a junction west of the partitions,
-# where the east end of the south band leaves, and on up the west strip to a
-# hub between the bands, where the other areas leave. The delay that brings
-# the hub's areas level with the east end goes ahead of the hub, so that
-# all of them share it.
+# The fabric registers stand in one row along the south edge, and the
+# easternmost of them set the tree's insertion delay, which the fabric
+# inputs' hold and setup pay for through the derates. The south band is
+# therefore fed by a spine that runs from the junction along the band, east
+# and west, and each segment of the band hangs on the spine where it lies,
+# so that no clock runs out to the band's middle and back through halving
+# lines. The other areas leave from a hub up the west strip.
 lassign [lmap value [lrange [[$core_root getFirstOutput] getAvgXY] 1 2] {ord::dbu_to_microns $value}] mux_x mux_y
+foreach area {north south_west south_east} {
+  if {![dict exists $area_pins $area]} {
+    error "core_clk area $area has no registers"
+  }
+}
+set south_pins [concat [dict get $area_pins south_west] [dict get $area_pins south_east]]
+set area_pins [dict remove $area_pins south_west south_east]
+
 set area_taps [dict create]
 set area_spans [dict create]
-dict for {area iterms} $area_pins {
+proc pin_span {iterms} {
   set xs [lmap iterm $iterms {ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]}]
   set ys [lmap iterm $iterms {ord::dbu_to_microns [lindex [$iterm getAvgXY] 2]}]
   set x0 [tcl::mathfunc::min {*}$xs]
   set x1 [expr {[tcl::mathfunc::max {*}$xs] + 0.001}]
   set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  set center [list [expr {($x0 + $x1) / 2}] $y]
+  return [list $x0 $x1 $y]
+}
+dict for {area iterms} $area_pins {
+  lassign [pin_span $iterms] x0 x1 y
   insert_buffer -buffer_cell $branch_buffer -load_pins [lmap iterm $iterms {pin_of $iterm}] \
-    -location $center -buffer_name clkbuf_core_$area -net_name clknet_core_$area
+    -location [list [expr {($x0 + $x1) / 2}] $y] -buffer_name clkbuf_core_$area -net_name clknet_core_$area
   dict set area_taps $area [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
   dict set area_spans $area [list $x0 $x1 $y]
 }
-foreach area {north south_west south_east} {
-  if {![dict exists $area_taps $area]} {
-    error "core_clk area $area has no registers"
+set hub_areas [dict keys $area_taps]
+
+# south segments
+lassign [pin_span $south_pins] south_x0 south_x1 south_y
+set segment_count [expr {int(ceil(($south_x1 - $south_x0) / $segment_width))}]
+set south_segments {}
+for {set k 0} {$k < $segment_count} {incr k} {
+  set left [expr {$south_x0 + $k * ($south_x1 - $south_x0) / $segment_count}]
+  set right [expr {$south_x0 + ($k + 1) * ($south_x1 - $south_x0) / $segment_count}]
+  set members {}
+  foreach iterm $south_pins {
+    set x [ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]]
+    if {$x >= $left && $x < $right} {
+      lappend members $iterm
+    }
   }
+  if {![llength $members]} {
+    continue
+  }
+  insert_buffer -buffer_cell $branch_buffer -load_pins [lmap iterm $members {pin_of $iterm}] \
+    -location [list [expr {($left + $right) / 2}] $south_y] \
+    -buffer_name clkbuf_core_south_$k -net_name clknet_core_south_$k
+  dict set area_taps south_$k [[[[lindex $members 0] getNet] getFirstOutput] getInst]
+  dict set area_spans south_$k [list $left $right $south_y]
+  lappend south_segments south_$k
 }
 
 # junction and hub
-# The hub sits where the paths to the farthest segments of the north band
-# and of the west end of the south band are equally long, counting the
-# band's halving lines, so that neither needs delay of its own after the hub.
 proc area_center {area} {
   lassign [dict get $::area_spans $area] x0 x1 y
   return [list [expr {($x0 + $x1) / 2}] $y]
 }
-proc band_reach {area} {
-  global segment_width
-  lassign [dict get $::area_spans $area] x0 x1
-  set reach 0.0
-  for {set width [expr {$x1 - $x0}]} {$width > $segment_width} {set width [expr {$width / 2}]} {
-    set reach [expr {$reach + $width / 4}]
-  }
-  return $reach
-}
 set hub_x [expr {min($upper_left, $lower_left) - 10.0}]
-lassign [area_center north] north_x north_y
-lassign [area_center south_west] south_x south_y
-set hub_y [expr {($north_y + $south_y + $north_x - $south_x + [band_reach north] - [band_reach south_west]) / 2}]
-set hub_y [expr {min($upper_top, max($mux_y, $hub_y))}]
 set junction [list $hub_x $mux_y]
-set hub [list $hub_x $hub_y]
-set hub_areas [lsearch -all -inline -not -exact [dict keys $area_taps] south_east]
+set hub_y [expr {([lindex [area_center north] 1] + $mux_y) / 2}]
+if {[dict exists $area_taps middle]} {
+  set hub_y [lindex [area_center middle] 1]
+}
+set hub [list $hub_x [expr {min($upper_top, max($mux_y, $hub_y))}]]
 insert_buffer -buffer_cell $branch_buffer \
   -load_pins [lmap area $hub_areas {pin_of [[dict get $area_taps $area] findITerm A]}] \
   -location $hub -buffer_name clkbuf_core_hub -net_name clknet_core_hub
 set hub_buffer [[[[[dict get $area_taps north] findITerm A] getNet] getFirstOutput] getInst]
-insert_buffer -buffer_cell $branch_buffer \
-  -load_pins [list [pin_of [$hub_buffer findITerm A]] [pin_of [[dict get $area_taps south_east] findITerm A]]] \
+
+# the spine's ends hang on the junction first, the segments between them later
+set east_end [lindex $south_segments end]
+set west_end [lindex $south_segments 0]
+if {[lindex [area_center $west_end] 0] >= $hub_x} {
+  set west_end ""
+}
+set junction_loads [list [pin_of [$hub_buffer findITerm A]] [pin_of [[dict get $area_taps $east_end] findITerm A]]]
+if {$west_end ne ""} {
+  lappend junction_loads [pin_of [[dict get $area_taps $west_end] findITerm A]]
+}
+insert_buffer -buffer_cell $branch_buffer -load_pins $junction_loads \
   -location $junction -buffer_name clkbuf_core_junction -net_name clknet_core_junction
 set junction_buffer [[[[$hub_buffer findITerm A] getNet] getFirstOutput] getInst]
 clock_line [$junction_buffer findITerm A] [list $mux_x $mux_y] $junction 0
 clock_line [$hub_buffer findITerm A] $junction $hub 1
 puts [format "core_clk junction at %.1f %.1f, hub at %.1f %.1f" {*}$junction {*}$hub]
 
+# Each segment's tap takes the spine net that passes it: the output of the
+# last repeater between the junction and the tap.
+set spine_east [clock_line [[dict get $area_taps $east_end] findITerm A] $junction [area_center $east_end] 1]
+set spine_west {}
+if {$west_end ne ""} {
+  set spine_west [clock_line [[dict get $area_taps $west_end] findITerm A] $junction [area_center $west_end] 1]
+}
+set junction_net [[$junction_buffer findITerm Y] getNet]
 set area_starts [dict create]
-set segment_taps {}
-dict for {area tap} $area_taps {
-  lassign [dict get $area_spans $area] x0 x1 y
-  set start $hub
-  if {$area eq "south_east"} {
-    set start $junction
+foreach area $south_segments {
+  set center [area_center $area]
+  set spine [expr {[lindex $center 0] >= $hub_x ? $spine_east : $spine_west}]
+  set reach [line_length $junction $center]
+  set source $junction_net
+  set start $junction
+  set best 0.0
+  foreach {point repeater} $spine {
+    set distance [line_length $junction $point]
+    if {$distance <= $reach && $distance > $best} {
+      set best $distance
+      set source [[$repeater findITerm Y] getNet]
+      set start $point
+    }
   }
   dict set area_starts $area $start
-  clock_line [$tap findITerm A] $start [area_center $area] 1
+  if {$area in [list $east_end $west_end]} {
+    continue
+  }
+  set input [[dict get $area_taps $area] findITerm A]
+  $input disconnect
+  $input connect $source
+}
+puts [format "core_clk south spine: %d segments, %d repeaters east, %d west" \
+  [llength $south_segments] [expr {[llength $spine_east] / 2}] [expr {[llength $spine_west] / 2}]]
+
+set segment_taps {}
+foreach area $south_segments {
+  set segment [dict get $area_taps $area]
+  lappend segment_taps $segment
+  lappend root_drivers $segment [$segment getPlacementStatus]
+  $segment setPlacementStatus FIRM
+}
+foreach area $hub_areas {
+  set tap [dict get $area_taps $area]
+  lassign [dict get $area_spans $area] x0 x1 y
+  dict set area_starts $area $hub
+  clock_line [$tap findITerm A] $hub [area_center $area] 1
   set iterms [dict get $area_pins $area]
   set segments [split_band $tap $iterms $x0 $x1 $y]
   foreach segment $segments {
@@ -600,6 +670,19 @@ proc delay_input {input round count start end} {
   }
 }
 
+# The south band holds every fabric register. Its segments are balanced
+# fabric_advance ps ahead of the other areas at the slow corner, which puts
+# the fabric registers about 13 ps before the core_clk mean. That gains the
+# fabric inputs' hold at the fast corner for less setup than delay cells on
+# the data would cost, and stays inside the 30 ps that the fabric registers
+# may lie from the mean.
+set fabric_advance 30
+
+# A segment of the south band hangs on the spine beside its own tap, so its
+# stages would stack without wire and track the spine poorly across corners
+# (75 ps of tilt along the band at the fast corner in run top_cts_tree_1).
+# They run out along the band and back instead, like a piece of the spine.
+
 # one line stage at the slow corner
 set line_stage_delay 42
 set area_step 22
@@ -613,12 +696,16 @@ for {set round 0} {$round < 2} {incr round} {
     puts [format "core_clk area %s, round %d: %.1f to %.1f ps" $area $round $earliest $latest]
     dict set middles $area [expr {($earliest + $latest) / 2}]
   }
-  set target [tcl::mathfunc::max {*}[dict values $middles]]
+  set target 0.0
+  dict for {area middle} $middles {
+    set target [expr {max($target, $middle + ($area in $south_segments ? $fabric_advance : 0))}]
+  }
   set counts [dict map {area middle} $middles {
+    set goal [expr {$target - ($area in $south_segments ? $fabric_advance : 0)}]
     if {$round == 0} {
-      expr {int(($target - $middle) / $line_stage_delay)}
+      expr {int(($goal - $middle) / $line_stage_delay)}
     } else {
-      expr {int(round(($target - $middle) / $area_step))}
+      expr {int(round(($goal - $middle) / $area_step))}
     }
   }]
   set shared [tcl::mathfunc::min {*}[lmap area $hub_areas {dict get $counts $area}]]
@@ -627,24 +714,34 @@ for {set round 0} {$round < 2} {incr round} {
     if {$area in $hub_areas} {
       incr count -$shared
     }
-    delay_input [[dict get $area_taps $area] findITerm A] $round $count \
-      [dict get $area_starts $area] [area_center $area]
+    set start [dict get $area_starts $area]
+    if {$area in $south_segments} {
+      lassign [area_center $area] x y
+      set excursion [expr {($x >= $hub_x ? -1 : 1) * $count * $line_step / 2}]
+      set start [list [expr {min($south_x1, max($south_x0, $x + $excursion))}] $y]
+    }
+    delay_input [[dict get $area_taps $area] findITerm A] $round $count $start [area_center $area]
   }
   puts "core_clk hub, round $round: $shared shared"
 }
 puts "core_clk area line stages $area_stages, delay buffers $area_delays"
 
 # The leaves of core_clk still spread by more than the specification's skew.
-# Leaves that arrive early against most others get up to four delay buffers
-# ahead of their driver, measured at the slow corner.
+# Leaves that arrive early against most others of their side, the south band
+# or the rest, get up to four delay buffers ahead of their driver, measured
+# at the slow corner. The sides are trimmed apart to keep the fabric advance.
 estimate_parasitics -placement
-set arrivals {}
+set arrivals [dict create]
+set branch_registers {}
 foreach leaf [tree_leaves $core_root] {
   set latest 0
   set branches 0
+  set registers {}
   foreach iterm [$leaf getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
-      set latest [expr {max($latest, [sta::pin_property [pin_of $iterm] arrival_max_rise])}]
+      set arrival [sta::pin_property [pin_of $iterm] arrival_max_rise]
+      set latest [expr {max($latest, $arrival)}]
+      lappend registers [list $arrival $iterm]
     } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]
         && ![string match clkbuf_ram* [[$iterm getInst] getName]]} {
       incr branches
@@ -652,17 +749,25 @@ foreach leaf [tree_leaves $core_root] {
   }
   # a net that also feeds further branches is left alone, since delay there
   # would move every leaf below it
+  set side [expr {[ord::dbu_to_microns [lindex [driver_location $leaf] 1]] < $lower_bottom ? "south" : "rest"}]
   if {$latest > 0 && $branches == 0} {
-    lappend arrivals [list $latest $leaf]
+    dict lappend arrivals $side [list $latest $leaf]
+  } else {
+    foreach register $registers {
+      lappend branch_registers [list $side {*}$register]
+    }
   }
 }
-set sorted [lsort -real -index 0 $arrivals]
-set bulk [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}] 0]
+set bulks [dict map {side items} $arrivals {
+  set sorted [lsort -real -index 0 $items]
+  lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}] 0
+}]
 set trim_target 10
 set trim_step 20
 set trimmed 0
-foreach item $arrivals {
-  lassign $item arrival leaf
+foreach item [concat {*}[lmap side [dict keys $arrivals] {lmap item [dict get $arrivals $side] {list $side {*}$item}}]] {
+  lassign $item side arrival leaf
+  set bulk [dict get $bulks $side]
   set count [expr {min(4, int(($bulk - $trim_target - $arrival) / $trim_step))}]
   set driver [[$leaf getFirstOutput] getInst]
   lassign [lrange [[$driver findITerm Y] getAvgXY] 1 2] x y
@@ -673,7 +778,66 @@ foreach item $arrivals {
       -buffer_name clkbuf_trim_$trimmed -net_name clknet_trim_$trimmed
   }
 }
-puts "core_clk leaves [llength $arrivals], 95th percentile [format %.1f $bulk] ps, delay buffers $trimmed"
+
+# A register on a net that also feeds branches gets its delay at its own
+# clock pin. One such register set the skew alone in run top_cts_tree_1,
+# 16 ps before the next.
+foreach item $branch_registers {
+  lassign $item side arrival iterm
+  set count [expr {min(4, int(([dict get $bulks $side] - $trim_target - $arrival) / $trim_step))}]
+  lassign [lrange [$iterm getAvgXY] 1 2] x y
+  for {set k 0} {$k < $count} {incr k} {
+    incr trimmed
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [pin_of $iterm] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_trim_$trimmed -net_name clknet_trim_$trimmed
+  }
+}
+dict for {side bulk} $bulks {
+  puts [format "core_clk leaves, %s: %d, 95th percentile %.1f ps" $side [llength [dict get $arrivals $side]] $bulk]
+}
+puts "core_clk trim delay buffers $trimmed"
+
+# Sign-off holds the fabric registers within 30 ps of the core_clk mean. A
+# south leaf whose earliest register lies more than fabric_floor ps before
+# the mean at the slow corner is delayed to come inside it.
+set fabric_floor 25
+estimate_parasitics -placement
+lassign [::clock_arrival::measure core_clk] - core_pins core_means
+set mean [dict get $core_means slow]
+set slow_arrivals [dict create]
+dict for {pin pin_corners} $core_pins {
+  dict set slow_arrivals [get_full_name $pin] [dict get $pin_corners slow]
+}
+set lifted 0
+foreach item [dict get $arrivals south] {
+  set leaf [lindex $item 1]
+  set earliest ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set name [get_full_name [pin_of $iterm]]
+      if {[dict exists $slow_arrivals $name]} {
+        set offset [expr {([dict get $slow_arrivals $name] - $mean) * 1e12}]
+        if {$earliest eq "" || $offset < $earliest} {
+          set earliest $offset
+        }
+      }
+    }
+  }
+  if {$earliest eq "" || $earliest >= -$fabric_floor} {
+    continue
+  }
+  set count [expr {int(ceil((-$fabric_floor - $earliest) / $trim_step))}]
+  set driver [[$leaf getFirstOutput] getInst]
+  lassign [lrange [[$driver findITerm Y] getAvgXY] 1 2] x y
+  for {set k 0} {$k < $count} {incr k} {
+    incr lifted
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [pin_of [$driver findITerm A]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_lift_$lifted -net_name clknet_lift_$lifted
+  }
+}
+puts [format "core_clk mean %.1f ps at the slow corner, south leaves lifted by %d buffers" [expr {$mean * 1e12}] $lifted]
 detailed_placement -max_displacement {100 50}
 
 source [file join [file dirname [info script]] cts_shift.tcl]
