@@ -4,7 +4,7 @@ foreach lib [lsort [glob $root/flow/lib/*.tcl]] {
 }
 set_thread_count $threads
 
-read_db $top_out/4_4_cts_shift.odb
+read_db $top_out/4_4_fabric_hold.odb
 read_top_liberty
 set ::env(SIGNOFF_MODE) 400g
 set ::clock_tree_built 1
@@ -20,6 +20,12 @@ set_max_fanout 20 [current_design]
 # Their hold check is left out of this repair alone; the clock report times
 # them one corner at a time.
 set_false_path -hold -to [get_ports {pcs_data_* pcs_ctl_*}]
+
+# The fabric inputs were repaired with the fast corner alone
+# (cts_hold_fabric.tcl). Here their reference pin's latency mixes the
+# corners, and delay added for that reading would cost setup at the slow
+# corner that this session does not see.
+set_false_path -hold -from [get_ports {fab_valid_* fab_data_* fab_end_*}]
 estimate_parasitics -placement
 
 # Every macro input needs about 50 ps of hold, so the weak delay cells that
