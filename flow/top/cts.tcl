@@ -671,11 +671,11 @@ proc delay_input {input round count start end} {
 }
 
 # The south band holds every fabric register. Its segments are balanced
-# fabric_advance ps ahead of the other areas at the slow corner, which puts
-# the fabric registers about 13 ps before the core_clk mean. That gains the
-# fabric inputs' hold at the fast corner for less setup than delay cells on
-# the data would cost, and stays inside the 30 ps that the fabric registers
-# may lie from the mean.
+# fabric_advance ps ahead of the other areas at the slow corner, which put
+# the fabric registers up to 26 ps before the core_clk mean in run
+# top_cts_tree_1. That gains the fabric inputs' hold at the fast corner for
+# less setup than delay cells on the data would cost, and stays inside the
+# 30 ps that the fabric registers may lie from the mean.
 set fabric_advance 30
 
 # A segment of the south band hangs on the spine beside its own tap, so its
