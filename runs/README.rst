@@ -342,3 +342,14 @@ and DRC is the detailed router's count at its last iteration.
      - 0 (top_gr_9)
      - 2
      - 382,638 (die box)
+   * - top_cts_tree_1
+     - scan stage of the last top build, b68490a (flow)
+     - bmtx
+     - core_clk spine along the south band, fabric inputs' hold at FF alone; through the tree stage's repairs, taken (est.)
+     - 
+     - -42.6 (SS alone; fabric inputs -23.4)
+     - -2.24 (SS alone)
+     - +5.5 (FF alone)
+     - 
+     - 
+     - top core less the notch
