@@ -9,8 +9,9 @@ figure comes from OpenROAD sessions of one mode and one corner with 4
 threads, placement parasitics and clock wires estimated on M5. Clock
 figures are from ``scripts/clock_report.tcl``. The fabric slacks are the
 worst and median over the 2,632 fabric input paths, one path for each
-register. The "before" figures come from the same build's own databases
-(flow of commit 391810c). All figures are estimates.
+register. The "before" figures are those of the flow's tree run on the same
+copy and, after the repair stages, of that build's own ``4_cts.odb``. All
+figures are estimates.
 
 Cause
 -----
@@ -45,19 +46,20 @@ x 4 to 872 um), and those at the east end set the tree's insertion delay.
 In the flow's tree their clock ran from the junction to the middle of the
 south band's east area and back out through three halving levels, and the
 west end of the band was fed from the hub, 276 um up the west strip. The
-new tree keeps the lines from the test mux to the junction and hub but:
+new tree keeps the lines from the test mux to the junction and the hub,
+and it:
 
-- places the core_clk test mux beside its pin on the west edge;
+- places the core_clk test mux beside its pin on the west edge.
 - feeds both areas of the south band from one spine of BUFx12f stages that
   runs from the junction along the band, east and west, with each of the
-  12 segments (72 um wide) hung on the spine where it lies;
+  12 segments (72 um wide) hung on the spine where it lies.
 - balances the segments like areas, with their padding stages laid out
   along the band and back. Stacked at the tap they tracked the spine poorly
-  and tilted the band by 75 ps at FF (trial 1);
-- balances the south segments 30 ps at SS ahead of the other areas;
+  and tilted the band by 75 ps at FF (trial 1).
+- balances the south segments 30 ps at SS ahead of the other areas.
 - gives a register on a net that also feeds branches its trim delay at its
   own clock pin. One such register (``g_port[3].u_fifo.credit``) set the
-  core_clk skew alone, 16 ps before the next;
+  core_clk skew alone, 16 ps before the next.
 - delays a south leaf whose earliest register lies more than 25 ps before
   the core_clk mean at SS, taken from sign-off's own mean
   (``::clock_arrival::measure``).
@@ -168,7 +170,7 @@ SS in a session of its own:
      - 8,059
      - +5.4 / +13.4
      - -23.4 / +26.1
-   * - the same (taken)
+   * - the same, on the flow's tree
      - flow
      - 11,795
      - +7.2 / +14.3
