@@ -74,7 +74,24 @@ foreach iterm [$enable_net getITerms] {
   }
 }
 set flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# The swap makes new instances, which would drop out of the write feet's
+# fences and be legalized out of them (DPL-0036 on 384 flops), so each
+# fence's members are taken again by name.
+set fenced [dict create]
+foreach group [$block getGroups] {
+  dict set fenced [$group getName] [lmap inst [$group getInsts] {$inst getName}]
+}
 set swapped [scan_swap_flops $flop_map [$enable_net getName] $skipped]
+dict for {name members} $fenced {
+  set group [$block findGroup $name]
+  foreach member $members {
+    set inst [$block findInst $member]
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+    }
+  }
+}
 puts "scan flops: $swapped on [$enable_net getName], [llength $skipped] clock mux registers left plain"
 
 # the swap made new instances under the same names
