@@ -14,6 +14,18 @@ set_top_dont_use
 set_max_fanout 20 [current_design]
 set block [ord::get_db_block]
 
+# The write feet's fences have placed their stages. They are lifted here,
+# because the scan swap makes new instances and every later stage adds
+# buffers, none of them in a fence, which legalization could then only push
+# out of the foot (DPL-0036 on 384 swapped flops, then on 25 repair buffers).
+# The stages stay where placement put them.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 # The partitions' chains (scan bits 0 to 31) are wired to the pins in the RTL
 # and stitched inside the partition. The top's own chains take bits 32 to 41.
 set chain_clocks [dict create 32 core_clk 33 ring_clk]
@@ -75,23 +87,7 @@ foreach iterm [$enable_net getITerms] {
 }
 set flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
-# The swap makes new instances, which would drop out of the write feet's
-# fences and be legalized out of them (DPL-0036 on 384 flops), so each
-# fence's members are taken again by name.
-set fenced [dict create]
-foreach group [$block getGroups] {
-  dict set fenced [$group getName] [lmap inst [$group getInsts] {$inst getName}]
-}
 set swapped [scan_swap_flops $flop_map [$enable_net getName] $skipped]
-dict for {name members} $fenced {
-  set group [$block findGroup $name]
-  foreach member $members {
-    set inst [$block findInst $member]
-    if {[$inst getGroup] eq "NULL"} {
-      $group addInst $inst
-    }
-  }
-}
 puts "scan flops: $swapped on [$enable_net getName], [llength $skipped] clock mux registers left plain"
 
 # the swap made new instances under the same names
