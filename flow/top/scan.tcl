@@ -14,6 +14,18 @@ set_top_dont_use
 set_max_fanout 20 [current_design]
 set block [ord::get_db_block]
 
+# The write feet's fences have placed their stages. They are lifted here,
+# because the scan swap makes new instances and every later stage adds
+# buffers, none of them in a fence, which legalization could then only push
+# out of the foot (DPL-0036 on 384 swapped flops, then on 25 repair buffers).
+# The stages stay where placement put them.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 # The partitions' chains (scan bits 0 to 31) are wired to the pins in the RTL
 # and stitched inside the partition. The top's own chains take bits 32 to 41.
 set chain_clocks [dict create 32 core_clk 33 ring_clk]
@@ -74,6 +86,7 @@ foreach iterm [$enable_net getITerms] {
   }
 }
 set flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
 set swapped [scan_swap_flops $flop_map [$enable_net getName] $skipped]
 puts "scan flops: $swapped on [$enable_net getName], [llength $skipped] clock mux registers left plain"
 
@@ -243,13 +256,15 @@ foreach bterm [$block getBTerms] {
 }
 puts "scan pin buffers: $inserted"
 
-# Fanout of the scan enable, long chain wires, then the wider scan flops set
-# in rows. Every mode holds scan_en by case analysis, and repair_design leaves
-# a constant net alone, so the case is lifted here to give the enable its tree.
+# Fanout of the scan enable and the test mode, long chain wires, then the
+# wider scan flops set in rows. Every mode holds scan_en and scan_mode by case
+# analysis, and repair_design leaves a constant net alone, so the case is
+# lifted here to give both their trees (scan_mode reached the far clock test
+# muxes with 8.2 ns of slew in run top_route_2).
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 check_placement -verbose
 global_connect
