@@ -103,7 +103,7 @@ proc scan_only_endpoint {name} {
     return 0
   }
   set net [[sta::sta_to_db_pin $pin] getNet]
-  # through the pin buffers back to the driving port
+  # through the pin buffers and shift-mode hold cells back to the driving port
   for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[string match {scan_in\[*} [$bterm getName]]} {
@@ -111,7 +111,7 @@ proc scan_only_endpoint {name} {
       }
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
       return 0
     }
     set net [[[$driver getInst] findITerm A] getNet]
