@@ -180,17 +180,17 @@ marked not yet run does not exist yet.
        entry was written 75.8 ns before, starts 22 bytes after the
        terminate instead of 6. The word reads of the end-offset macro do
        not remove this. With them, +test=boundary_mixed fails this way for
-       seeds 1, 12, 13 and 36 of 1 to 60, against 26 failing seeds before.
-       Seed 13 is the seed of the bench's boundary run, which passed
-       before. Every beat of a running frame needs one new entry, and a
-       frame's first entry is read at most one cycle before its beat, so no
-       cycle is free for the second read while frames follow each other
-       without an idle beat. In seed 13 before the change, the long frame
-       ahead of the failing pair ran one payload entry ahead of its beats,
-       so its terminate's beat found the end entry already read. With the
-       word reads it runs without that lead. On the RTL of commit 391810c,
-       whose read pointer steps one entry a cycle, seeds 1, 12, 13, 33, 36
-       and 37 of 1 to 60 fail this way.
+       seeds 1, 12, 13 and 36 of 1 to 60, against 26 failing seeds before,
+       and with the read pointer stepping one entry a cycle (commit
+       df8fc59) seeds 33 and 37 fail this way too. Seed 13 is the seed of
+       the bench's boundary run, which passed before. Every beat of a
+       running frame needs one new entry, and a frame's first entry is read
+       at most one cycle before its beat, so no cycle is free for the
+       second read while frames follow each other without an idle beat. In
+       seed 13 before the change, the long frame ahead of the failing pair
+       ran one payload entry ahead of its beats, so its terminate's beat
+       found the end entry already read. With the word reads it runs
+       without that lead.
      - high
      - A payload read lead of one entry (Bourke-MTX specification, Payload
        read lead). A payload read can name every entry that the lookahead
@@ -206,10 +206,14 @@ marked not yet run does not exist yet.
        specification.
      - boundary run, which goes on with boundary_mixed seeds 1, 12, 33, 36
        and 37 after seed 13. Each fails this way on the RTL of commit
-       391810c and passes with the lead, as do seeds 1 to 200 at 200G (run
-       bench_dr16). Cases late_start_second and late_start_first (the end
-       entry as the beat's second and first entry) in the cases runs of both
-       benches pass with and without the lead, because a case starts from an
-       empty FIFO and reads ahead while its first frame waits. The limit of
-       one read a cycle has no test in the run list (probe in run
-       bench_dr16), and boundary_mixed is not run at 400G
+       391810c and passes with the lead, and seeds 1 to 200 pass at 200G
+       (run bench_dr16). Cases end_beat_second and end_beat_first at 400G
+       and 200G in the cases run, and late_start_second and
+       late_start_first in the cases runs of both benches, generated cases
+       of this kind (the end entry as the beat's second and as its first
+       entry) compared with the model. The cases pass with and without the
+       lead, because a case starts from an empty FIFO and its reads run
+       ahead while its first frame waits, and so do boundary_mixed400 seeds
+       1 to 200 and boundary400 seeds 1 to 40, so the fault is shown at 200G
+       only. The limit of one read a cycle has no test in the run list
+       (probe in run bench_dr16)

@@ -41,6 +41,9 @@ Results
    * - ``boundary_mixed`` seeds 61 to 200, 200G
      - 115 pass
      - 140 pass
+   * - ``boundary_mixed400`` seeds 1 to 200, ``boundary400`` seeds 1 to 40
+     - all pass
+     - all pass
    * - top bench run list (sign-off)
      - 11 of 12, the boundary run failing on seed 13
      - 12 of 12, the boundary run with seeds 1, 12, 33, 36 and 37 added
@@ -104,9 +107,13 @@ bit 7 set (60 entries in 53 beats), fails the partition bench's beat compare
 at both rates. The seventh frame starts late with the lead, and the fifth
 without it.
 
+The 400G tests and the end-beat cases came with the bench of branch
+bench400, merged after the sign-off runs above. Their figures come from the
+same Verilator build of the merged bench against both RTLs, and with it the
+top bench's run list passes 12 of 12 on the lead's RTL.
+
 Not run
 -------
 
-``boundary_mixed`` at 400G, since the bench has no option for it. Layout
-and timing of the partition with the change, gate-level simulation and the
-four-state simulation.
+Layout and timing of the partition with the change, gate-level simulation
+and the four-state simulation.
