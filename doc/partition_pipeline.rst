@@ -156,7 +156,7 @@ One payload read is made per cycle, chosen in this order:
    the first byte of a frame.
 
 Items 4 to 7 name an entry once the lookahead has passed it, which is two
-cycles before its end offset lands. The scheduler keeps a flag for each of
+cycles before the scheduler sees its end offset. The scheduler keeps a flag for each of
 the six entries from the cursor on, loaded from the issued count like the
 flags of the start threshold. Items 1 to 3 need the end offsets and wait for
 them.

@@ -109,8 +109,11 @@ without it.
 
 The 400G tests and the end-beat cases came with the bench of branch
 bench400, merged after the sign-off runs above. Their figures come from the
-same Verilator build of the merged bench against both RTLs, and with it the
-top bench's run list passes 12 of 12 on the lead's RTL.
+same Verilator build of the merged bench against both RTLs. Sign-off then
+ran again on the merge (commit 0e7760c) for both configurations with the
+same result: every bench run passes, coverage of ``bmtx_port`` is 100% of
+lines and 99.3% of branches, and the mutant counts and survivors are the
+same. The runs took 50 s for each configuration.
 
 Not run
 -------
