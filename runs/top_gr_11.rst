@@ -62,7 +62,7 @@ placement parasitics (est.):
      - -1.3 ps (21 fabric inputs of ports 6 and 7)
    * - hold in shift at SS, worst
      - -309.6 ps (sign-off of top_route_2)
-     - -43.4 ps
+     - -43.4 ps (1,187 endpoints, the fabric inputs)
    * - cells
      - 39,746
      - 43,527 (8,212 of them fabric hold cells)
@@ -73,6 +73,14 @@ end-offset macro, whose 64 mask pins each carry a chain of hold cells from
 the two-corner hold repair; the specification's estimate of about 600
 buffers a port for macro 5's data and mask pins applies. PCS outputs have
 margin.
+
+In shift mode every port is budgeted from 0 to 4 ns against the mean
+scan_clk arrival, and the fabric inputs miss hold there by up to 43.4 ps
+at SS (``fab_valid_2`` into its first register). The shift-mode repair
+leaves functional inputs to the functional repair, and the fabric repair
+at FF times 400g alone, so no stage repairs them in shift. Delay added for
+shift would come out of the fabric inputs' setup at 400g SS, so the fix is
+in the shift balance of the core tree rather than in more delay cells.
 
 Global route
 ------------
