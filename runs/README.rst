@@ -364,3 +364,36 @@ and DRC is the detailed router's count at its last iteration.
      - 
      - 
      - top core less the notch
+   * - port_route_5
+     - 391810c (RTL df8fc59)
+     - bmtx_port
+     - routed and signed off in part: every physical group passes, function open on DR16
+     - 45,928
+     - +8.2 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 0
+     - 0
+     - 11,775 (die box)
+   * - port_route_6
+     - 58b90e4 (RTL 73197dc), sign-off on ec3d321
+     - bmtx_port
+     - routed; SIGNOFF OPEN on its mutants alone (24 of 30)
+     - 45,886
+     - +8.6 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 0
+     - 0
+     - 11,769 (die box)
+   * - top_gr_11
+     - 391810c (RTL), ec3d321 (flow)
+     - bmtx
+     - core_clk spine, fabric hold at FF, channel-foot fences; global route not ended at the record (est.)
+     - 43,527 (tree stage)
+     - -189.7 (tree stage, SS alone)
+     - -1.27 (SS alone)
+     - -1.3 (FF alone)
+     - 3,857 after 3 extra iterations (diagnostic)
+     - not run
+     - 393,100 (die box)
