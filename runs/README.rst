@@ -389,11 +389,11 @@ and DRC is the detailed router's count at its last iteration.
    * - top_gr_11
      - 391810c (RTL), ec3d321 (flow)
      - bmtx
-     - core_clk spine, fabric hold at FF, channel-foot fences; global route not ended at the record (est.)
+     - core_clk spine, fabric hold at FF, channel-foot fences; global route ended with overflow (est.)
      - 43,527 (tree stage)
      - -189.7 (tree stage, SS alone)
      - -1.27 (SS alone)
      - -1.3 (FF alone)
-     - 3,857 after 3 extra iterations (diagnostic)
+     - 2,042 after 50 extra iterations
      - not run
      - 393,100 (die box)

@@ -85,11 +85,20 @@ in the shift balance of the core tree rather than in more delay cells.
 Global route
 ------------
 
-The stage's global route was still in its extra iterations (34 of 50 after
-about 75 minutes) when this record was written, and is not judged here. A
-diagnostic global route of the tree stage's database with three extra
-iterations (the stage's layer settings) ended with 3,857 overflows, against
-1,186 for ``top_gr_9``:
+The stage's global route ended after its 50 extra iterations (about 2 hours
+10 minutes) with 2,042 overflows, nearly all vertical, and stopped the
+stage (GRT-0116):
+
+::
+
+  M5   4960157   555564   11.20%   0 /  5 / 1353
+  M7   4635317   145164    3.13%   0 /  4 /  687
+  Total  31511668  3619075  11.48%   1 /  9 / 2042
+
+Its report lists one entry, at the foot of the channel west of partition 2
+(x 374.5, y 294.1 um). A diagnostic global route of the tree stage's
+database with three extra iterations (the stage's layer settings) ended
+with 3,857 overflows, against 1,186 for ``top_gr_9``:
 
 ::
 
@@ -107,7 +116,8 @@ own.
 Not run
 -------
 
-Detailed routing, sign-off and the clock report. The top was not built on
+Detailed routing, sign-off and the clock report, since global routing
+did not end without overflow. The top was not built on
 the partition with the payload read lead (run ``port_route_6``), whose pins
 and outline are the same.
 
