@@ -103,9 +103,7 @@ foreach net $roots {
 # legalization moved its branch points far off their wires. Each area gets a
 # tree of its own instead, fed by a buffered line from the test mux, and the
 # areas are balanced once built. The south band's two areas, split where the
-# lower partitions begin, are fed together by one spine. The middle area
-# takes the corridor and the feet of the upper channels, where the last
-# write stages of ports 1 and 2 sit.
+# lower partitions begin, are fed together by one spine.
 proc edges {inst} {
   set box [$inst getBBox]
   return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
@@ -119,7 +117,7 @@ set core_areas [dict create \
   south_west [list 0 0 $lower_left $lower_bottom] \
   south_east [list $lower_left 0 $die_right $lower_bottom] \
   channel [list 0 $lower_bottom $lower_left $lower_top] \
-  middle [list $upper_left $lower_top $upper_right $upper_top] \
+  middle [list $upper_left $lower_top $upper_right $upper_bottom] \
   west [list 0 $upper_bottom $upper_left $upper_top] \
   north [list 0 $upper_top $die_right $die_top]]
 

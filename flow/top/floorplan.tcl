@@ -460,25 +460,11 @@ foreach {name value} [list pcs_column_west $column_west pcs_column_east [expr {$
 # only, since over a partition the top has M7 alone. Cells set there joined
 # channels on both sides of a partition by wires that cannot cross it (30,786
 # overflows at placement), so the channels are kept free of cells.
-# In the short arm the channels west of partitions 1 and 2 carry the write
-# buses of ports 1 and 2 up to their macros. Their last write stage sits in
-# the channel's foot, so that the bus rises straight from it: set in the
-# corridor's cell band under the channel, 30 um wide, its 334 wires closed in
-# to the channel's 10.8 um across the partitions' corners and overflowed
-# there (run top_gr_9). Only the foot keeps its rows, and the placement step
-# fences the stage into it.
-set write_foot 45.0
 foreach pair {{0 1} {1 2} {3 4} {4 5} {5 6} {6 7}} {
   lassign $pair a b
   set west [[dict get $partitions $a] getBBox]
   set east [[dict get $partitions $b] getBBox]
-  set bottom [microns [$west yMin]]
-  if {$b <= 2} {
-    set foot_top [snap_up [expr {$bottom + $write_foot}] $row_height]
-    odb::dbDoubleProperty_create $block write_foot_top_$b $foot_top
-    set bottom $foot_top
-  }
-  create_blockage -region [list [microns [$west xMax]] $bottom [microns [$east xMin]] [microns [$west yMax]]]
+  create_blockage -region [list [microns [$west xMax]] [microns [$west yMin]] [microns [$east xMin]] [microns [$west yMax]]]
 }
 
 # The placer keeps out of the blockages, but tapcell does not, so the rows

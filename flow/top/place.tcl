@@ -18,10 +18,10 @@ estimate_parasitics -placement
 # On wire length alone the placer sets both extra write stages of ports 0 to
 # 2 beside their FIFO, so the hop from the first stage at the fabric pins
 # spans the whole route of about 600 um. Stage 1 is set in a band above the
-# port's pins, under the long arm's top edge, and stage 2 on the way north to
-# the port's macros: in the corridor's cell band west of partition 0, or
-# fenced into the foot of the channel west of the port's own partition. The
-# return stages take the same places in reverse.
+# port's pins, under the long arm's top edge, and stage 2 in the corridor's
+# cell band beside the way north to the port's macros, west of partition 0 or
+# at the channel west of the port's own partition. The return stages take the
+# same places in reverse.
 set block [ord::get_db_block]
 proc box_um {inst} {
   set box [$inst getBBox]
@@ -33,10 +33,6 @@ set row_pitch 0.54
 set column_pitch 1.62
 set stage_one_depth 6.0
 set stage_two_width 30.0
-set foot_margin 1.2
-proc floorplan_value {name} {
-  return [[odb::dbDoubleProperty_find [ord::get_db_block] $name] getValue]
-}
 set corridor_cells 10.8
 
 # the gates that feed only a register's data pin go with it
@@ -115,28 +111,16 @@ for {set port 0} {$port <= 2} {incr port} {
     [dict get $stages credit 1] [dict get $stages ready 1]]
   set_in_box $first $pins_west [expr {$long_top - $stage_one_depth}] $pins_east $long_top
 
-  set second [concat [dict get $stages valid 2] [bits $stages data 2] [bits $stages end 2] \
-    [dict get $stages credit 0] [dict get $stages ready 0]]
   if {$port == 0} {
     set center [expr {$partition_west + $stage_two_width / 2}]
-    set_in_box $second [expr {$center - $stage_two_width / 2}] [expr {$short_bottom - $corridor_cells}] \
-      [expr {$center + $stage_two_width / 2}] $short_bottom
   } else {
-    set foot [list [expr {[lindex [box_um [$block findInst u_port[expr {$port - 1}]]] 2] + $foot_margin}] \
-      [expr {$short_bottom + $foot_margin}] \
-      [expr {[lindex [box_um [$block findInst u_port$port]] 0] - $foot_margin}] \
-      [expr {[floorplan_value write_foot_top_$port] - $foot_margin}]]
-    set_in_box $second {*}$foot
-    set region [odb::dbRegion_create $block write_foot_$port]
-    $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region {*}[lmap v $foot {ord::microns_to_dbu $v}]
-    set group [odb::dbGroup_create $region write_foot_$port]
-    foreach inst $second {
-      foreach cell [concat [list $inst] [data_gates $inst]] {
-        $group addInst $cell
-      }
-    }
+    set center [expr {([lindex [box_um [$block findInst u_port[expr {$port - 1}]]] 2] \
+      + [lindex [box_um [$block findInst u_port$port]] 0]) / 2}]
   }
+  set second [concat [dict get $stages valid 2] [bits $stages data 2] [bits $stages end 2] \
+    [dict get $stages credit 0] [dict get $stages ready 0]]
+  set_in_box $second [expr {$center - $stage_two_width / 2}] [expr {$short_bottom - $corridor_cells}] \
+    [expr {$center + $stage_two_width / 2}] $short_bottom
 
   # The last return stages drive fab_credit_N and fab_ready_N. Left to the
   # placer, the gate before port 2's ready stage went about 390 um north of
@@ -202,6 +186,10 @@ buffer_ports -inputs -outputs
 # single wires of over 200 um from the corridor to the pins that the router
 # took across the partition row. The turns themselves stay open to repair,
 # which fails on a load that may not be touched.
+set block [ord::get_db_block]
+proc floorplan_value {name} {
+  return [[odb::dbDoubleProperty_find [ord::get_db_block] $name] getValue]
+}
 set column_west [floorplan_value pcs_column_west]
 set column_east [floorplan_value pcs_column_east]
 set turn_top [expr {[floorplan_value pcs_corridor_top] - 0.5}]

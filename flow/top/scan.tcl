@@ -14,18 +14,6 @@ set_top_dont_use
 set_max_fanout 20 [current_design]
 set block [ord::get_db_block]
 
-# The write feet's fences have placed their stages. They are lifted here,
-# because the scan swap makes new instances and every later stage adds
-# buffers, none of them in a fence, which legalization could then only push
-# out of the foot (DPL-0036 on 384 swapped flops, then on 25 repair buffers).
-# The stages stay where placement put them.
-foreach region [$block getRegions] {
-  foreach group [$region getGroups] {
-    odb::dbGroup_destroy $group
-  }
-  odb::dbRegion_destroy $region
-}
-
 # The partitions' chains (scan bits 0 to 31) are wired to the pins in the RTL
 # and stitched inside the partition. The top's own chains take bits 32 to 41.
 set chain_clocks [dict create 32 core_clk 33 ring_clk]
