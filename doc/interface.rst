@@ -666,9 +666,33 @@ can spend its read on the next frame's first entry. A read that the pins show
 in cycle q names an entry at most three entries past the cursor of the beat
 that ``pcs_data`` carries in cycle q + 7. That cursor is the entry that holds
 the first frame byte of that beat, or, for a beat without frame bytes, the
-first frame byte sent after it. Within these rules and the bound of the
-Latency section, the order of the reads and how often an entry is read are
-free.
+first frame byte sent after it.
+
+The read is fixed in a cycle q whose beat in cycle q + 7 carries 40 bytes of
+one frame and neither the first nor the last byte of that frame. With c the
+cursor of that beat, the beat takes its bytes from entry c, and also from
+c + 1 when it does not begin at byte 0 of c. For the read of cycle q, the
+window holds an entry when a payload read shown in cycle q - 1 or earlier
+named it, counting only reads after the last reset of the read side. The
+lookahead has passed an entry when an end-offset read shown in cycle q - 1 or
+earlier took it, and the end offset of an entry is known when that read was
+shown in cycle q - 4 or earlier. An entry holds a frame's first byte when its
+end offset is known and either the entry before it ends a frame at byte 39 or
+with bit 7, or the entry itself ends a frame below byte 39 without bit 7. The
+read of cycle q then names the first entry that this list gives:
+
+#. the lowest entry of the beat that the window does not hold,
+#. the lowest of c + 1 to c + 3 that the lookahead has passed, that the
+   window does not hold and that holds no frame's first byte,
+#. the lowest of c + 1 to c + 3 that the lookahead has passed and the window
+   does not hold.
+
+When the list gives no entry, ``pay_ren`` is 0 in cycle q. In every other
+cycle the read also depends on the state of the frame machine, which the pins
+do not show (a start and its word, a start that waits, the gap, the discard of
+an underrun frame and the age of each read). There, within these rules and
+the bound of the Latency section, the order of the reads and how often an
+entry is read are free.
 
 An entry is freed by its last payload read, so ``rd_gray`` passes an entry only
 after every read of it. ``rd_gray`` moves by at most one entry a cycle, because
