@@ -329,12 +329,15 @@ module bmtx_port_tb;
   endfunction
 
   // payload reads and freed entries
+  bit [6:0] read_entry = 0;
+
   function automatic void check_payload(bit [6:0] w_now, bit [6:0] rd_now);
     bit [6:0] entry;
     Entry e;
     if (settle > 0) return;
     if (pay_ren) begin
       entry = rd_m1 + 7'(6'(pay_raddr - rd_m1[5:0]));
+      read_entry = entry;
       if (7'(entry - rd_m1) >= 7'(w_m1 - rd_m1)) begin
         fail($sformatf("payload read of entry %0d, which the fifo does not hold (freed up to %0d, written up to %0d)",
                        pay_raddr, rd_m1, w_m1));
@@ -626,7 +629,79 @@ module bmtx_port_tb;
     state = IDLE;
   endfunction
 
+  // read order seven cycles ahead of a beat inside one frame
+  bit read_made [16];
+  bit [6:0] read_named [16];
+  bit [6:0] look_seen [16];
+  longint reset_cycle = -100;
+  longint ahead_checked = 0;
+
+  function automatic bit passed(bit [6:0] look_then, bit [6:0] entry);
+    return 7'(look_then - entry) != 0 && 7'(look_then - entry) <= 7'd64;
+  endfunction
+
+  function automatic bit holds_first(bit [6:0] entry, bit [6:0] look_then);
+    bit [7:0] previous;
+    bit [7:0] own;
+    if (!passed(look_then, entry)) return 0;
+    if (by_pointer[7'(entry - 1)] == null || by_pointer[entry] == null) return 0;
+    previous = by_pointer[7'(entry - 1)].fend;
+    own = by_pointer[entry].fend;
+    return (previous[5:0] != 6'd63 && (previous[7] || previous[5:0] == 6'd39))
+           || (own[5:0] != 6'd63 && !own[7] && own[5:0] != 6'd39);
+  endfunction
+
+  function automatic bit in_window(bit [6:0] entry, longint q);
+    if (by_pointer[entry] == null) return 0;
+    return by_pointer[entry].last_read(q - 1) >= 0;
+  endfunction
+
+  function automatic void check_read_ahead(Frame f, int index);
+    longint q;
+    bit [6:0] cursor;
+    bit [6:0] used [$];
+    bit [6:0] entry;
+    bit want_read;
+    bit [6:0] want;
+    q = cycle - 7;
+    if (q - 4 - reset_cycle < 12) return;
+    cursor = f.entry_of(index).pointer;
+    used.push_back(cursor);
+    if (f.entry_of(index + 39).pointer != cursor) used.push_back(7'(cursor + 1));
+
+    want_read = 0;
+    foreach (used[i])
+      if (!want_read && !in_window(used[i], q)) begin
+        want_read = 1;
+        want = used[i];
+      end
+    for (int k = 1; k < 4 && !want_read; k++) begin
+      entry = 7'(cursor + k);
+      if (passed(look_seen[(q - 1) % 16], entry) && !in_window(entry, q)
+          && !holds_first(entry, look_seen[(q - 4) % 16])) begin
+        want_read = 1;
+        want = entry;
+      end
+    end
+    for (int k = 1; k < 4 && !want_read; k++) begin
+      entry = 7'(cursor + k);
+      if (passed(look_seen[(q - 1) % 16], entry) && !in_window(entry, q)) begin
+        want_read = 1;
+        want = entry;
+      end
+    end
+
+    ahead_checked++;
+    if (read_made[q % 16] != want_read || (want_read && read_named[q % 16] != want))
+      fail($sformatf("payload read in cycle %0d %s, %s expected for the beat of %s at byte %0d (cursor %0d)", q,
+                     read_made[q % 16] ? $sformatf("of entry %0d", read_named[q % 16]) : "missing",
+                     want_read ? $sformatf("entry %0d", want) : "none", f.describe(), index, cursor));
+  endfunction
+
   function automatic void check_beat();
+    Frame beat_frame;
+    int beat_index;
+    bit beat_data;
     if (case_active) case_beat(pcs_data, pcs_ctl);
     if (cycle >= 2 && !rst_n_m1 && !(pcs_ctl == '1 && pcs_data == IDLE_BEAT))
       fail($sformatf("beat during port reset is not idle (ctl %010h)", pcs_ctl));
@@ -637,7 +712,13 @@ module bmtx_port_tb;
       state = IDLE;
       return;
     end
+    beat_frame = current;
+    beat_index = line_index;
+    beat_data = state == DATA;
     for (int w = 0; w < 5; w++) pcs_word(pcs_data[64*w +: 64], pcs_ctl[8*w +: 8], cycle * 40 + 8 * w);
+    if (beat_data && state == DATA && current == beat_frame && current.epoch == epoch && pcs_ctl == '0
+        && beat_index >= 1 && beat_index + 40 < current.data.size())
+      check_read_ahead(current, beat_index);
   endfunction
 
   // register port: four-phase, answer held while acknowledged
@@ -666,8 +747,12 @@ module bmtx_port_tb;
     if (restart || !rst_n) settle = 4;
     else if (settle > 0) settle--;
 
+    if (restart || !rst_n) reset_cycle = cycle;
     check_end_read();
     check_payload(w_now, rd_now);
+    read_made[cycle % 16] = pay_ren && settle == 0;
+    read_named[cycle % 16] = read_entry;
+    look_seen[cycle % 16] = look;
     check_beat();
     check_register_port();
 
@@ -1087,6 +1172,7 @@ module bmtx_port_tb;
     $display("since the last port reset %0d good, %0d error, %0d underrun, %0d reset aborts, %0d either",
              good_frames, error_frames, underruns, reset_aborts, either_aborts);
     $display("%0d frames dropped by resets, %0d cut, longest clock pause %0.1f ns", dropped, cuts, pause_longest);
+    $display("%0d reads ahead checked against the read order", ahead_checked);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d check failures", error_count);
     $finish;
