@@ -676,10 +676,13 @@ window holds an entry when a payload read shown in cycle q - 1 or earlier
 named it, counting only reads after the last reset of the read side. The
 lookahead has passed an entry when an end-offset read shown in cycle q - 1 or
 earlier took it, and the end offset of an entry is known when that read was
-shown in cycle q - 4 or earlier. An entry holds a frame's first byte when its
-end offset is known and either the entry before it ends a frame at byte 39 or
-with bit 7, or the entry itself ends a frame below byte 39 without bit 7. The
-read of cycle q then names the first entry that this list gives:
+shown in cycle q - 4 or earlier. An entry counts as holding a frame's first
+byte when its end offset is known and either the entry before it ends a frame
+at byte 39 or with bit 7, or the entry itself ends a frame below byte 39
+without bit 7. An entry behind one that ends a frame below byte 39 without
+bit 7 counts as holding none, because the beat that starts the frame begun
+there also takes bytes from it. The read of cycle q then names the first entry
+that this list gives:
 
 #. the lowest entry of the beat that the window does not hold,
 #. the lowest of c + 1 to c + 3 that the lookahead has passed, that the

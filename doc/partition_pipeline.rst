@@ -155,6 +155,10 @@ One payload read is made per cycle, chosen in this order:
 #. a read ahead of the lowest of those three entries, also one that holds
    the first byte of a frame.
 
+For items 6 and 7, an entry behind one in which a frame begins after an end
+counts as holding no first byte, since the beat that starts that frame reads
+it anyway.
+
 Items 4 to 7 name an entry once the lookahead has passed it, which is two
 cycles before the scheduler sees its end offset. The scheduler keeps a flag for each of
 the six entries from the cursor on, loaded from the issued count like the

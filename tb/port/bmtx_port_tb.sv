@@ -647,6 +647,7 @@ module bmtx_port_tb;
     if (by_pointer[7'(entry - 1)] == null || by_pointer[entry] == null) return 0;
     previous = by_pointer[7'(entry - 1)].fend;
     own = by_pointer[entry].fend;
+    if (previous[5:0] != 6'd63 && !previous[7] && previous[5:0] != 6'd39) return 0;
     return (previous[5:0] != 6'd63 && (previous[7] || previous[5:0] == 6'd39))
            || (own[5:0] != 6'd63 && !own[7] && own[5:0] != 6'd39);
   endfunction
