@@ -397,3 +397,14 @@ and DRC is the detailed router's count at its last iteration.
      - 2,042 after 50 extra iterations
      - not run
      - 393,100 (die box)
+   * - port_signoff_1
+     - b88a43f, partition of port_route_6 (RTL 73197dc)
+     - bmtx_port
+     - sign-off with the read-order check; SIGNOFF PASS (mutants 27 of 30)
+     - 45,886
+     - +8.6 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 0
+     - 0
+     - 11,769 (die box)
