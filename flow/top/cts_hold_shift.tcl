@@ -23,7 +23,9 @@ set_max_fanout 20 [current_design]
 # to them here would go unchecked against the functional modes' setup. Their
 # hold is left to the functional repair, which sees both. The scan ports are
 # the exception: the functional modes false-path them, so their shift hold
-# is repaired here or nowhere.
+# is repaired here or nowhere. So are the fabric outputs: shift clocks the
+# core tree ahead of the mean (cts_shift.tcl), and their paths are short
+# against the 400 ps of their functional budget.
 set functional_inputs {}
 foreach port [all_inputs] {
   if {![string match scan_in* [get_full_name $port]]} {
@@ -32,7 +34,7 @@ foreach port [all_inputs] {
 }
 set functional_outputs {}
 foreach port [all_outputs] {
-  if {![string match scan_out* [get_full_name $port]]} {
+  if {![regexp {^(scan_out|fab_credit_|fab_ready_)} [get_full_name $port]]} {
     lappend functional_outputs $port
   }
 }

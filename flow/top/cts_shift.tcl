@@ -106,6 +106,13 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 set scan_step 17
+
+# The fabric inputs and outputs count from the mean scan_clk arrival over every
+# register, most of them in the partitions, with no common path credit across
+# the port. The 5% early and late derates on about 1 ns of tree then take some
+# 100 ps from their hold at SS, against about 115 ps of input path, so the core
+# tree is balanced this far ahead of the port trees in shift.
+set core_lead 60.0
 set scan_loop 300.0
 set scan_stages 0
 set scan_delays 0
@@ -126,6 +133,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
     lappend estimates $name [expr {$test + $tree - $functional}]
   }
+  dict set estimates core [expr {[dict get $estimates core] + $core_lead}]
   set target [tcl::mathfunc::max {*}[dict values $estimates]]
   dict for {name estimate} $estimates {
     puts [format "scan_clk tree %s, round %d: %.1f ps" $name $round $estimate]

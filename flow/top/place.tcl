@@ -238,6 +238,41 @@ foreach cell [get_cells pcs_turn_buffer*] {
 set_dont_touch $turn_nets
 puts "PCS turn buffers: $turns"
 
+# end-offset byte masks
+# Each byte enable of the end-offset macro drives eight mask pins 0.1 um
+# apart. repair_design strung them into a chain of seven buffers, 270 ps at
+# SS, so one buffer beside the pins takes all eight and its net is kept.
+set mask_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64" || ![string match *u_end_ram.u_macro [$inst getName]]} {
+    continue
+  }
+  lassign [box_um $inst] macro_west - macro_east
+  for {set byte 0} {$byte < 8} {incr byte} {
+    set net [[$inst findITerm "wmask_in\[[expr {8 * $byte}]\]"] getNet]
+    set loads {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getName] ne [$inst getName]} {
+        continue
+      }
+      lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      lassign [$iterm getAvgXY] - x y
+      lappend ys [ord::dbu_to_microns $y]
+    }
+    set x [ord::dbu_to_microns $x]
+    set x [expr {$x > ($macro_west + $macro_east) / 2 ? $x + 2.0 : $x - 2.0}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $loads -location [list $x $y] \
+      -buffer_name end_mask_buffer -net_name end_mask_net
+  }
+}
+foreach cell [get_cells end_mask_buffer*] {
+  lappend mask_nets [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]
+}
+set_dont_touch $mask_nets
+puts "end-offset mask buffers: [llength $mask_nets]"
+
 repair_design
 repair_timing -setup -setup_margin 20
 detailed_placement -max_displacement {150 60}
