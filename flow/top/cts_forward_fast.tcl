@@ -15,8 +15,11 @@ set corners {fast FF}
 read_top_liberty
 set ::env(SIGNOFF_MODE) 400g
 set ::clock_tree_built 1
-read_sdc_strict $sdc_file
+# the SDC picks each budget's reference register by the clock arrivals that
+# it reads, so the wires are estimated first
 set_top_parasitics
+estimate_parasitics -placement
+read_sdc_strict $sdc_file
 set_top_dont_use
 estimate_parasitics -placement
 source [file join [file dirname [info script]] forward.tcl]

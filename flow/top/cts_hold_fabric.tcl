@@ -6,15 +6,24 @@ set_thread_count $threads
 
 # The fabric inputs count from the mean core_clk arrival through a reference
 # pin, and with both corners loaded that pin's latency mixes them, so the
-# fabric inputs read as met. They are repaired here with the fast corner
-# alone, as sign-off times them, and the functional hold repair leaves them.
-read_db $top_out/4_4_cts_shift.odb
-set corners {fast FF}
+# fabric inputs read as met. They are repaired here one corner and mode a
+# session, as sign-off times them, and the functional hold repair leaves
+# them: first at FF in 400g, then at SS in 400g, where the 5% derates on the
+# longer tree take more, and last at SS in shift, where the budget counts
+# from the mean scan_clk arrival. Each SS pass adds no more delay than the
+# path's setup at 400g SS leaves.
+set corner_name $::env(FABRIC_CORNER)
+set mode $::env(FABRIC_MODE)
+read_db $top_out/$::env(FABRIC_IN).odb
+set corners [dict create $corner_name [dict get $corners $corner_name]]
 read_top_liberty
-set ::env(SIGNOFF_MODE) 400g
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-read_sdc_strict $sdc_file
+# the SDC picks each budget's reference register by the clock arrivals that
+# it reads, so the wires are estimated first
 set_top_parasitics
+estimate_parasitics -placement
+read_sdc_strict $sdc_file
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_top_dont_use
 set_max_fanout 20 [current_design]
@@ -59,16 +68,40 @@ if {[llength $endpoints] == 0} {
 # least from the fast to the slow corner (RVT about 2.4 times), each listed
 # with its fast delay on a light load.
 set hold_margin 5
-set delay_cells {HB4xp67_ASAP7_75t_L 35 HB3xp67_ASAP7_75t_L 27 HB2xp67_ASAP7_75t_L 20 HB1xp67_ASAP7_75t_L 13 BUFx2_ASAP7_75t_L 11}
+set setup_margin 5
+set scale [dict get {fast 1.0 slow 2.2} $corner_name]
+set delay_cells {}
+foreach {cell delay} {HB4xp67_ASAP7_75t_L 35 HB3xp67_ASAP7_75t_L 27 HB2xp67_ASAP7_75t_L 20 HB1xp67_ASAP7_75t_L 13 BUFx2_ASAP7_75t_L 11} {
+  lappend delay_cells $cell [expr {$delay * $scale}]
+}
+set stem fabric_hold_[string index $corner_name 0][string index $mode 0]
 set inserted 0
 proc add_delay {name cell} {
-  global inserted
+  global inserted stem
   set pin [get_pins $name]
   lassign [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2] x y
   incr inserted
   insert_buffer -buffer_cell $cell -load_pins $pin \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name fabric_hold_$inserted -net_name fabric_hold_net_$inserted
+    -buffer_name ${stem}_$inserted -net_name ${stem}_net_$inserted
+}
+
+# setup that each path may give up, from 400g at SS: read here in that
+# session, and handed on to the shift session in a file
+set budget_file $top_out/4_4_fabric_setup.txt
+set budget [dict create]
+if {$corner_name eq "slow" && $mode eq "400g"} {
+  foreach endpoint $endpoints {
+    set pin [dict get $delay_pins $endpoint]
+    dict set budget $endpoint [expr {[get_property [get_pins $pin] slack_max] - $setup_margin}]
+  }
+} elseif {$corner_name eq "slow"} {
+  set in [open $budget_file]
+  set saved [read $in]
+  close $in
+  foreach endpoint $endpoints {
+    dict set budget $endpoint [expr {[dict exists $saved $endpoint] ? [dict get $saved $endpoint] : 0.0}]
+  }
 }
 
 # The first pass stops a few ps short, and later passes top up.
@@ -85,7 +118,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     while {$goal > 0} {
       set chosen ""
       foreach {cell delay} $delay_cells {
-        if {$delay <= $goal + 3} {
+        if {$delay <= $goal + 3 * $scale} {
           set chosen $cell
           break
         }
@@ -95,6 +128,12 @@ for {set pass 0} {$pass < 4} {incr pass} {
           break
         }
         lassign [lrange $delay_cells end-1 end] chosen delay
+      }
+      if {[dict size $budget]} {
+        if {$delay > [dict get $budget $endpoint]} {
+          break
+        }
+        dict set budget $endpoint [expr {[dict get $budget $endpoint] - $delay}]
       }
       add_delay [dict get $delay_pins $endpoint] $chosen
       incr added
@@ -119,6 +158,11 @@ foreach endpoint $endpoints {
     set worst $slack
   }
 }
-puts [format "fabric hold cells %d, worst fabric hold at the fast corner %.1f ps" $inserted $worst]
-report_checks -path_delay min -from $fabric_inputs -group_path_count 20 -format end > $top_out/4_4_fabric_hold.rpt
-write_db $top_out/4_4_fabric_hold.odb
+puts [format "fabric hold cells %d, worst fabric hold at %s in %s %.1f ps" $inserted $corner_name $mode $worst]
+if {$corner_name eq "slow" && $mode eq "400g"} {
+  set out [open $budget_file w]
+  puts $out $budget
+  close $out
+}
+report_checks -path_delay min -from $fabric_inputs -group_path_count 20 -format end > $top_out/$::env(FABRIC_OUT).rpt
+write_db $top_out/$::env(FABRIC_OUT).odb

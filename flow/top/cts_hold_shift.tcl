@@ -13,8 +13,11 @@ read_db $top_out/4_3_cts_setup.odb
 read_top_liberty
 set ::env(SIGNOFF_MODE) shift
 set ::clock_tree_built 1
-read_sdc_strict $sdc_file
+# the SDC picks each budget's reference register by the clock arrivals that
+# it reads, so the wires are estimated first
 set_top_parasitics
+estimate_parasitics -placement
+read_sdc_strict $sdc_file
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_top_dont_use
 set_max_fanout 20 [current_design]
