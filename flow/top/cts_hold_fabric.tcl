@@ -43,18 +43,33 @@ estimate_parasitics -placement
 # Delay goes on the fabric side of each path, at the first input after the
 # port's buffer. At the register itself it would also slow the valid stage's
 # synchronous reset, which already misses setup at the slow corner.
+# In shift the search for these paths had not ended after 45 minutes, so the
+# shift session takes them from the 400g session at SS, with their budgets.
+set budget_file $top_out/4_4_fabric_setup.txt
 set endpoints {}
 set delay_pins [dict create]
-foreach path [find_timing_paths -from $fabric_inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
-  set loads {}
-  foreach pin [[$path path] pins] {
-    if {![get_property $pin is_port] && [get_property $pin direction] eq "input"} {
-      lappend loads [get_full_name $pin]
-    }
+set budget [dict create]
+if {$mode eq "shift"} {
+  set in [open $budget_file]
+  set saved [read $in]
+  close $in
+  dict for {endpoint item} $saved {
+    lappend endpoints $endpoint
+    dict set delay_pins $endpoint [lindex $item 0]
+    dict set budget $endpoint [lindex $item 1]
   }
-  set endpoint [get_full_name [$path pin]]
-  lappend endpoints $endpoint
-  dict set delay_pins $endpoint [lindex $loads [expr {min(1, [llength $loads] - 1)}]]
+} else {
+  foreach path [find_timing_paths -from $fabric_inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+    set loads {}
+    foreach pin [[$path path] pins] {
+      if {![get_property $pin is_port] && [get_property $pin direction] eq "input"} {
+        lappend loads [get_full_name $pin]
+      }
+    }
+    set endpoint [get_full_name [$path pin]]
+    lappend endpoints $endpoint
+    dict set delay_pins $endpoint [lindex $loads [expr {min(1, [llength $loads] - 1)}]]
+  }
 }
 if {[llength $endpoints] == 0} {
   error "cts_hold_fabric: no fabric input paths"
@@ -86,21 +101,11 @@ proc add_delay {name cell} {
     -buffer_name ${stem}_$inserted -net_name ${stem}_net_$inserted
 }
 
-# setup that each path may give up, from 400g at SS: read here in that
-# session, and handed on to the shift session in a file
-set budget_file $top_out/4_4_fabric_setup.txt
-set budget [dict create]
+# setup that each path may give up, from 400g at SS
 if {$corner_name eq "slow" && $mode eq "400g"} {
   foreach endpoint $endpoints {
     set pin [dict get $delay_pins $endpoint]
     dict set budget $endpoint [expr {[get_property [get_pins $pin] slack_max] - $setup_margin}]
-  }
-} elseif {$corner_name eq "slow"} {
-  set in [open $budget_file]
-  set saved [read $in]
-  close $in
-  foreach endpoint $endpoints {
-    dict set budget $endpoint [expr {[dict exists $saved $endpoint] ? [dict get $saved $endpoint] : 0.0}]
   }
 }
 
@@ -161,7 +166,9 @@ foreach endpoint $endpoints {
 puts [format "fabric hold cells %d, worst fabric hold at %s in %s %.1f ps" $inserted $corner_name $mode $worst]
 if {$corner_name eq "slow" && $mode eq "400g"} {
   set out [open $budget_file w]
-  puts $out $budget
+  dict for {endpoint left} $budget {
+    puts $out [list $endpoint [list [dict get $delay_pins $endpoint] $left]]
+  }
   close $out
 }
 report_checks -path_delay min -from $fabric_inputs -group_path_count 20 -format end > $top_out/$::env(FABRIC_OUT).rpt
