@@ -13,8 +13,11 @@ read_db $top_out/4_3_cts_setup.odb
 read_top_liberty
 set ::env(SIGNOFF_MODE) shift
 set ::clock_tree_built 1
-read_sdc_strict $sdc_file
+# the SDC picks each budget's reference register by the clock arrivals that
+# it reads, so the wires are estimated first
 set_top_parasitics
+estimate_parasitics -placement
+read_sdc_strict $sdc_file
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_top_dont_use
 set_max_fanout 20 [current_design]
@@ -23,7 +26,9 @@ set_max_fanout 20 [current_design]
 # to them here would go unchecked against the functional modes' setup. Their
 # hold is left to the functional repair, which sees both. The scan ports are
 # the exception: the functional modes false-path them, so their shift hold
-# is repaired here or nowhere.
+# is repaired here or nowhere. So are the fabric outputs: shift clocks the
+# core tree ahead of the mean (cts_shift.tcl), and their paths are short
+# against the 400 ps of their functional budget.
 set functional_inputs {}
 foreach port [all_inputs] {
   if {![string match scan_in* [get_full_name $port]]} {
@@ -32,7 +37,7 @@ foreach port [all_inputs] {
 }
 set functional_outputs {}
 foreach port [all_outputs] {
-  if {![string match scan_out* [get_full_name $port]]} {
+  if {![regexp {^(scan_out|fab_credit_|fab_ready_)} [get_full_name $port]]} {
     lappend functional_outputs $port
   }
 }
