@@ -10,8 +10,9 @@ edges. Inside, the block holds eight copies of the hardened partition
 
 What is seen at the pins and registers, with every transfer and reset rule,
 is given in Bourke-MTX interface, and the clocks, modes and floorplan in
-Bourke-MTX specification. The block is not signed off, and the open items
-that reach the chip are listed at the end.
+Bourke-MTX specification. The partition ``bmtx_port`` is signed off (run
+``port_signoff_1``). The block is not, and the open items that reach the
+chip are listed at the end.
 
 Outline and placement
 ---------------------
@@ -364,8 +365,8 @@ the block's M9 pins comes on top of it.
      - run
    * - partition
      - 1%, its M6 supply pins
-     - 0.478%
-     - ``port_route_4`` (sign-off)
+     - 0.518%
+     - ``port_signoff_1`` (sign-off)
    * - top
      - 2%, its M9 supply pins
      - 16.3% (VDD) and 17.5% (VSS) at the northern FIFO macros, with the
@@ -436,11 +437,12 @@ reach the chip.
        ``top_route_1``). The grid has changed since and is not yet
        measured.
    * - ``late_start_skid_lead``
-     - At 200G a short frame that follows a long one can start one or more
-       words later than the gap rule of Bourke-MTX interface (Gap and
-       deficit idle count) allows, although its data was written in time.
-       A fix needs a change of the FIFO read between the top and the
-       partition.
-   * - ``bmtx_port:mutants``
-     - None at the pins. The partition's testbench catches 23 of 30
-       mutants against a bar of 26 (run ``port_route_4``).
+     - One payload read a cycle cannot keep up with ready frames whose FIFO
+       entries outnumber their beats: in a run of twenty 81-byte frames
+       that each end with bit 7 set, frames start late from the seventh on,
+       at both rates. The late start of a short frame behind a long one
+       (design review DR16) is fixed.
+   * - ``port_mutants_release``
+     - None at the pins. The partition signs off with 27 of 30 mutants
+       caught by its own bench and the top's, but a release counts the
+       top's bench alone, which catches 80% against a bar of 85%.
