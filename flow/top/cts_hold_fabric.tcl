@@ -9,9 +9,9 @@ set_thread_count $threads
 # fabric inputs read as met. They are repaired here one corner and mode a
 # session, as sign-off times them, and the functional hold repair leaves
 # them: first at FF in 400g, then at SS in 400g, where the 5% derates on the
-# longer tree take more, and last at SS in shift, where the budget counts
-# from the mean scan_clk arrival. Each SS pass adds no more delay than the
-# path's setup at 400g SS leaves.
+# longer tree take more, and last at SS and FF in shift, where the budget
+# counts from the mean scan_clk arrival. Each pass after the first adds no
+# more delay than the path's setup at 400g SS leaves.
 set corner_name $::env(FABRIC_CORNER)
 set mode $::env(FABRIC_MODE)
 read_db $top_out/$::env(FABRIC_IN).odb
@@ -135,10 +135,11 @@ for {set pass 0} {$pass < 4} {incr pass} {
         lassign [lrange $delay_cells end-1 end] chosen delay
       }
       if {[dict size $budget]} {
-        if {$delay > [dict get $budget $endpoint]} {
+        set cost [expr {$delay * 2.2 / $scale}]
+        if {$cost > [dict get $budget $endpoint]} {
           break
         }
-        dict set budget $endpoint [expr {[dict get $budget $endpoint] - $delay}]
+        dict set budget $endpoint [expr {[dict get $budget $endpoint] - $cost}]
       }
       add_delay [dict get $delay_pins $endpoint] $chosen
       incr added
@@ -164,7 +165,7 @@ foreach endpoint $endpoints {
   }
 }
 puts [format "fabric hold cells %d, worst fabric hold at %s in %s %.1f ps" $inserted $corner_name $mode $worst]
-if {$corner_name eq "slow" && $mode eq "400g"} {
+if {[dict size $budget]} {
   set out [open $budget_file w]
   dict for {endpoint left} $budget {
     puts $out [list $endpoint [list [dict get $delay_pins $endpoint] $left]]

@@ -126,8 +126,10 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.hash
 	  FABRIC_IN=4_4_cts_shift FABRIC_OUT=4_4_fabric_fast openroad -no_init -exit $(TOP_FLOW)/cts_hold_fabric.tcl)
 	$(call top_run,$(TOP_BUILD)/4_4_fabric_slow.log,$(TOP_ENV) FABRIC_CORNER=slow FABRIC_MODE=400g \
 	  FABRIC_IN=4_4_fabric_fast FABRIC_OUT=4_4_fabric_slow openroad -no_init -exit $(TOP_FLOW)/cts_hold_fabric.tcl)
-	$(call top_run,$(TOP_BUILD)/4_4_fabric_hold.log,$(TOP_ENV) FABRIC_CORNER=slow FABRIC_MODE=shift \
-	  FABRIC_IN=4_4_fabric_slow FABRIC_OUT=4_4_fabric_hold openroad -no_init -exit $(TOP_FLOW)/cts_hold_fabric.tcl)
+	$(call top_run,$(TOP_BUILD)/4_4_fabric_shift.log,$(TOP_ENV) FABRIC_CORNER=slow FABRIC_MODE=shift \
+	  FABRIC_IN=4_4_fabric_slow FABRIC_OUT=4_4_fabric_shift openroad -no_init -exit $(TOP_FLOW)/cts_hold_fabric.tcl)
+	$(call top_run,$(TOP_BUILD)/4_4_fabric_hold.log,$(TOP_ENV) FABRIC_CORNER=fast FABRIC_MODE=shift \
+	  FABRIC_IN=4_4_fabric_shift FABRIC_OUT=4_4_fabric_hold openroad -no_init -exit $(TOP_FLOW)/cts_hold_fabric.tcl)
 	$(call top_run,$(TOP_BUILD)/4_cts.log,$(TOP_ENV) openroad -no_init -exit $(TOP_FLOW)/cts_hold.tcl)
 
 $(TOP_BUILD)/5_1_global_route.hash: top-force | $(TOP_BUILD)/4_cts.odb
