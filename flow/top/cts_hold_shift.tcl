@@ -26,18 +26,19 @@ set_max_fanout 20 [current_design]
 # to them here would go unchecked against the functional modes' setup. Their
 # hold is left to the functional repair, which sees both. The scan ports are
 # the exception: the functional modes false-path them, so their shift hold
-# is repaired here or nowhere. So are the fabric outputs: shift clocks the
-# core tree ahead of the mean (cts_shift.tcl), and their paths are short
-# against the 400 ps of their functional budget.
+# is repaired here or nowhere. So are the fabric outputs, since shift clocks
+# the core tree ahead of the mean (cts_shift.tcl) and their paths are short
+# against the 400 ps of their functional budget, and the ring ports, whose
+# functional budget is 1.6 ns against ring_clk.
 set functional_inputs {}
 foreach port [all_inputs] {
-  if {![string match scan_in* [get_full_name $port]]} {
+  if {![regexp {^(scan_in|ring_in)} [get_full_name $port]]} {
     lappend functional_inputs $port
   }
 }
 set functional_outputs {}
 foreach port [all_outputs] {
-  if {![regexp {^(scan_out|fab_credit_|fab_ready_)} [get_full_name $port]]} {
+  if {![regexp {^(scan_out|fab_credit_|fab_ready_|ring_out)} [get_full_name $port]]} {
     lappend functional_outputs $port
   }
 }

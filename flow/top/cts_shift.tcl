@@ -111,10 +111,10 @@ set scan_step 17
 # register, most of them in the partitions, with no common path credit across
 # the port. The 5% early and late derates on about 1 ns of tree then take some
 # 100 ps from their hold at SS, against about 115 ps of input path, so the core
-# tree is balanced this far ahead of the port trees in shift. At 60 ps the
-# fabric inputs of ports 5 to 7 still missed hold in shift at FF by 15.4 ps,
-# with no setup left at 400g SS for more delay cells.
-set core_lead 90.0
+# tree is balanced this far ahead of the port trees in shift. A lead of 90 ps
+# moved the budgets' reference register, which lies in the core tree, as far,
+# and the ring inputs then missed hold by 45.4 ps against 17.5 ps.
+set core_lead 60.0
 set scan_loop 300.0
 set scan_stages 0
 set scan_delays 0
