@@ -28,11 +28,12 @@ set_max_fanout 20 [current_design]
 # the exception: the functional modes false-path them, so their shift hold
 # is repaired here or nowhere. So are the fabric outputs, since shift clocks
 # the core tree ahead of the mean (cts_shift.tcl) and their paths are short
-# against the 400 ps of their functional budget, and the ring ports, whose
-# functional budget is 1.6 ns against ring_clk.
+# against the 400 ps of their functional budget, the ring ports, whose
+# functional budget is 1.6 ns against ring_clk, and the reset pins, which the
+# functional modes bound by 1.6 ns and leave without a hold check.
 set functional_inputs {}
 foreach port [all_inputs] {
-  if {![regexp {^(scan_in|ring_in)} [get_full_name $port]]} {
+  if {![regexp {^(scan_in|ring_in|core_rst_n|ring_rst_n|port_rst_n_)} [get_full_name $port]]} {
     lappend functional_inputs $port
   }
 }
