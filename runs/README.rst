@@ -408,3 +408,25 @@ and DRC is the detailed router's count at its last iteration.
      - 0
      - 0
      - 11,769 (die box)
+   * - top_gr_12
+     - 465d012 (flow), RTL 73197dc
+     - bmtx
+     - mask buffers, shift lead; global route with no overflow after 22 extra iterations (est.)
+     - 42,566 (tree stage)
+     - +19.7 (global route, SS alone)
+     - 0 (SS alone)
+     - -74.7 (global route, FF alone)
+     - 0 (22 extra iterations)
+     - see top_route_3
+     - 393,100 (die box)
+   * - top_gr_13
+     - 74402bf, fd5259f (flow); tree stage also on 977128c
+     - bmtx
+     - fabric hold one corner and mode a session; global route with no overflow after 21 extra iterations (est.)
+     - 44,528 (tree stage)
+     - -32.2 (global route, SS alone)
+     - -0.50 (SS alone)
+     - -75.3 (global route, FF alone)
+     - 0 (21 extra iterations)
+     - not run
+     - 393,100 (die box)
