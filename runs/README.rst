@@ -430,3 +430,14 @@ and DRC is the detailed router's count at its last iteration.
      - 0 (21 extra iterations)
      - not run
      - 393,100 (die box)
+   * - top_route_3
+     - 465d012 (flow), RTL 73197dc
+     - bmtx
+     - routed and finished without the ECO stage; sign-off in part: slack and electrical fail (est.)
+     - 42,566 (tree stage)
+     - -293.1 (sign-off, 400g SS)
+     - 
+     - -8.9 (sign-off, 400g FF)
+     - 0 (top_gr_12)
+     - 0
+     - 393,100 (die box)
