@@ -436,7 +436,7 @@ and DRC is the detailed router's count at its last iteration.
      - routed and finished without the ECO stage; sign-off in part: slack and electrical fail (est.)
      - 42,566 (tree stage)
      - -293.1 (sign-off, 400g SS)
-     - 
+     - -18.25 (flow's check, 400g SS)
      - -8.9 (sign-off, 400g FF)
      - 0 (top_gr_12)
      - 0
