@@ -74,3 +74,20 @@ Clocks
 The port_clk targets are met. The core_clk tree, balanced at the tree stage
 on placement estimates of its wires, misses its skew target by 73.4 ps at
 SS once routed; run ``top_gr_12`` saw the same at global route.
+
+Sign-off's own clock check fails on the registers of port paths, which it
+holds within 40 ps of the core_clk mean (57.6 ps at SS, 486 of 2,648 fabric
+registers over), and on nine ring_clk pins with 71.5 ps of slew at TT
+against 60 ps.
+
+IR drop
+-------
+
+::
+
+  fail drop/VDD: 6.282 % (at most 2), 44 mV at g_port[1].u_fifo.g_payload[2].u_ram.u_macro
+  fail drop/VSS: 5.9464 % (at most 2), 41.6 mV at g_port[1].u_fifo.u_end_ram.u_macro
+
+The M8 pairs across the macro rows bring the drop at the northern macros of
+port 1 from 16.3% and 17.5% (run ``top_route_1``) to 6.3% and 5.9%, still
+three times the top's 2%.
