@@ -91,3 +91,9 @@ IR drop
 The M8 pairs across the macro rows bring the drop at the northern macros of
 port 1 from 16.3% and 17.5% (run ``top_route_1``) to 6.3% and 5.9%, still
 three times the top's 2%.
+
+LVS
+---
+
+Sign-off's LVS passes (7 of 7 items), so the short of VDD to three PCS
+control pins at the notch strap of run ``top_route_1`` is gone.
