@@ -97,3 +97,10 @@ LVS
 
 Sign-off's LVS passes (7 of 7 items), so the short of VDD to three PCS
 control pins at the notch strap of run ``top_route_1`` is gone.
+
+Not finished or not run
+-----------------------
+
+Sign-off's routing check had not finished after 72 minutes, when the run
+was stopped, so it has no verdict. DRC, the function checks, gatesim, power
+and mutants were not run, nor the routed ECO stage or flat timing.
