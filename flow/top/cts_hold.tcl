@@ -4,7 +4,8 @@ foreach lib [lsort [glob $root/flow/lib/*.tcl]] {
 }
 set_thread_count $threads
 
-read_db $top_out/4_4_fabric_hold.odb
+set macro_pass [info exists ::env(HOLD_MACRO)]
+read_db $top_out/[expr {$macro_pass ? "4_4_fabric_hold.odb" : "4_4_macro_hold.odb"}]
 read_top_liberty
 set ::env(SIGNOFF_MODE) 400g
 set ::clock_tree_built 1
@@ -34,8 +35,42 @@ estimate_parasitics -placement
 # Every macro input needs about 50 ps of hold, so the weak delay cells that
 # the general don't-use list bars are freed for hold repair alone.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+
+if {$macro_pass} {
+  # The macro inputs take a wider margin first, in a session of their own so
+  # that the other endpoints' exclusion ends with it. Routed, 59 of them missed
+  # hold at FF by up to 8.9 ps after the repair below had met them with 15 ps
+  # (run top_route_3); the other 44 misses there were fabric inputs.
+  set macro_margin 25
+  set endpoints [dict create]
+  foreach pin [sta::endpoints] {
+    dict set endpoints [get_full_name $pin] 1
+  }
+  set other_pins [get_pins {*/D */SI}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "bmtx_port"} {
+      foreach iterm [$inst getITerms] {
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[$iterm isInputSignal] && [dict exists $endpoints [get_full_name $pin]]} {
+          lappend other_pins $pin
+        }
+      }
+    }
+  }
+  set_false_path -hold -to $other_pins
+  set_false_path -hold -to [all_outputs]
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $macro_margin -max_buffer_percent 20
+  detailed_placement -max_displacement {100 50}
+  check_placement -verbose
+  report_worst_slack -min -digits 1
+  write_db $top_out/4_4_macro_hold.odb
+  exit
+}
+
 set hold_margin 15
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 80
+
 detailed_placement -max_displacement {100 50}
 check_placement -verbose
 global_connect

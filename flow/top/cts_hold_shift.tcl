@@ -9,7 +9,8 @@ set_thread_count $threads
 # so crossings between them (the FIFO pointer synchronizers, read_live) miss
 # hold by up to about 120 ps under the derates. They are repaired here, in a
 # session of the shift constraints, ahead of the functional hold repair.
-read_db $top_out/4_3_cts_setup.odb
+set cross_pass [info exists ::env(HOLD_CROSS)]
+read_db $top_out/[expr {$cross_pass ? "4_3_cts_setup.odb" : "4_4_cross_hold.odb"}]
 read_top_liberty
 set ::env(SIGNOFF_MODE) shift
 set ::clock_tree_built 1
@@ -48,8 +49,55 @@ set_false_path -hold -to $functional_outputs
 estimate_parasitics -placement
 
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+
+if {$cross_pass} {
+  # Paths that cross from one clock tree to another without a functional
+  # setup check take a wider margin first, in a session of their own so that
+  # the other endpoints' exclusion ends with it: the scan paths into the
+  # partitions and out of the block, and the synchronizer inputs, which the
+  # functional modes bound by 600 ps or more. Routed, scan_in[0] to
+  # u_port0/scan_in[0] and the write pointer synchronizers missed shift hold at
+  # SS by up to 47.8 ps after the repair below had met them with 15 ps (run
+  # top_route_3).
+  set scan_margin 60
+  set endpoints [dict create]
+  foreach pin [sta::endpoints] {
+    dict set endpoints [get_full_name $pin] 1
+  }
+  set functional_pins {}
+  foreach pin [get_pins {*/D */SI}] {
+    if {![string match *u_stage0/D [get_full_name $pin]]} {
+      lappend functional_pins $pin
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[$iterm isInputSignal] && [dict exists $endpoints [get_full_name $pin]]
+            && ![string match scan_in* [[$iterm getMTerm] getName]]} {
+          lappend functional_pins $pin
+        }
+      }
+    }
+  }
+  set other_inputs [get_ports [lsearch -all -inline -not -glob [lmap port [all_inputs] {get_full_name $port}] scan_in*]]
+  set other_outputs [get_ports [lsearch -all -inline -not -glob [lmap port [all_outputs] {get_full_name $port}] scan_out*]]
+  set_false_path -hold -to $functional_pins
+  set_false_path -hold -from $other_inputs
+  set_false_path -hold -to $other_outputs
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $scan_margin -max_buffer_percent 5
+  detailed_placement -max_displacement {100 50}
+  check_placement -verbose
+  report_worst_slack -min -digits 1
+  write_db $top_out/4_4_cross_hold.odb
+  exit
+}
+
 report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+
 detailed_placement -max_displacement {100 50}
 check_placement -verbose
 global_connect

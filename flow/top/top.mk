@@ -116,6 +116,7 @@ $(TOP_BUILD)/4_4_cts_shift.hash: top-force | $(TOP_BUILD)/4_3_cts_setup.odb
 	$(call top_stamp,$(TOP_BUILD)/4_3_cts_setup.odb $(TOP_FLOW)/cts_hold_shift.tcl $(TOP_SETUP) $(TOP_SDC))
 
 $(TOP_BUILD)/4_4_cts_shift.odb: $(TOP_BUILD)/4_4_cts_shift.hash
+	$(call top_run,$(TOP_BUILD)/4_4_cross_hold.log,$(TOP_ENV) HOLD_CROSS=1 openroad -no_init -exit $(TOP_FLOW)/cts_hold_shift.tcl)
 	$(call top_run,$(TOP_BUILD)/4_4_cts_shift.log,$(TOP_ENV) openroad -no_init -exit $(TOP_FLOW)/cts_hold_shift.tcl)
 
 $(TOP_BUILD)/4_cts.hash: top-force | $(TOP_BUILD)/4_4_cts_shift.odb
@@ -130,6 +131,7 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.hash
 	  FABRIC_IN=4_4_fabric_slow FABRIC_OUT=4_4_fabric_shift openroad -no_init -exit $(TOP_FLOW)/cts_hold_fabric.tcl)
 	$(call top_run,$(TOP_BUILD)/4_4_fabric_hold.log,$(TOP_ENV) FABRIC_CORNER=fast FABRIC_MODE=shift \
 	  FABRIC_IN=4_4_fabric_shift FABRIC_OUT=4_4_fabric_hold openroad -no_init -exit $(TOP_FLOW)/cts_hold_fabric.tcl)
+	$(call top_run,$(TOP_BUILD)/4_4_macro_hold.log,$(TOP_ENV) HOLD_MACRO=1 openroad -no_init -exit $(TOP_FLOW)/cts_hold.tcl)
 	$(call top_run,$(TOP_BUILD)/4_cts.log,$(TOP_ENV) openroad -no_init -exit $(TOP_FLOW)/cts_hold.tcl)
 
 $(TOP_BUILD)/5_1_global_route.hash: top-force | $(TOP_BUILD)/4_cts.odb
