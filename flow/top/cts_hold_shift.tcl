@@ -51,25 +51,20 @@ estimate_parasitics -placement
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
 if {$cross_pass} {
-  # Paths that cross from one clock tree to another without a functional
-  # setup check take a wider margin first, in a session of their own so that
-  # the other endpoints' exclusion ends with it: the scan paths into the
-  # partitions and out of the block, and the synchronizer inputs, which the
-  # functional modes bound by 600 ps or more. Routed, scan_in[0] to
-  # u_port0/scan_in[0] and the write pointer synchronizers missed shift hold at
-  # SS by up to 47.8 ps after the repair below had met them with 15 ps (run
-  # top_route_3).
+  # The scan paths into the partitions and out of the block cross from one
+  # clock tree to another and time nothing outside shift, so they take a
+  # wider margin first, in a session of their own so that the other
+  # endpoints' exclusion ends with it. Routed, scan_in[0] to
+  # u_port0/scan_in[0] missed shift hold at SS by 47.8 ps after the repair
+  # below had met it with 15 ps (run top_route_3). The synchronizer inputs
+  # stay out: a margin of 60 ps there broke the 600 ps bound of a write
+  # pointer crossing by 43.4 ps.
   set scan_margin 60
   set endpoints [dict create]
   foreach pin [sta::endpoints] {
     dict set endpoints [get_full_name $pin] 1
   }
-  set functional_pins {}
-  foreach pin [get_pins {*/D */SI}] {
-    if {![string match *u_stage0/D [get_full_name $pin]]} {
-      lappend functional_pins $pin
-    }
-  }
+  set functional_pins [get_pins {*/D */SI}]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       foreach iterm [$inst getITerms] {
