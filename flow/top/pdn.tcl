@@ -24,11 +24,11 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offse
 # the pair nearest that edge ends 0.15 um inside the core.
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.4
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 4.0
-# M8 at half the M9 pitch, offset so that a pair crosses each macro row. With
-# one pair every 43.2 um the northern row lay between straps and its supply
-# came up through the macro grid's M5 alone (16% static drop).
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 22.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 8.0
+# M8 and M9 carry power only and are dense, since the macro rows draw about
+# 8 mW a macro. With M9 every 43.2 um the macros midway between two pairs
+# dropped 21 mV, most of it along M8.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 22.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 8.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -41,8 +41,15 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # macros: M5 straps over each row reach the M4 supply pins
 define_pdn_grid -name ram -macro -cells fakeregfile_64x64 -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid ram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+
+# Two M7 pairs over each macro take its current from M6 straight up to M8.
+# The top's M7 every 21.6 um left most macros up to 12 um of M6 away from a
+# strap.
+add_pdn_stripe -grid ram -layer M7 -width 1.0 -spacing 0.6 -pitch 4.0 -offset 0.5
 add_pdn_connect -grid ram -layers {M4 M5}
 add_pdn_connect -grid ram -layers {M5 M6}
+add_pdn_connect -grid ram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid ram -layers {M7 M8}
 
 # partitions: their M6 supply pins meet the top's M7 straps
 define_pdn_grid -name port -macro -cells bmtx_port -voltage_domains CORE -grid_over_boundary
