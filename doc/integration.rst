@@ -347,7 +347,7 @@ Power
 -----
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are
-the block's M9 straps, 1.6 um wide at a pitch of 43.2 um, and the chip grid
+the block's M9 straps, 1.6 um wide at a pitch of 21.6 um, and the chip grid
 connects to them on M9. Below them the top has M8 straps at half that
 pitch, crossing both macro rows, and M7 straps that join the partitions'
 M6 supply pins. Each partition carries its own grid on M1 to M6.
