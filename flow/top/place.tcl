@@ -19,11 +19,12 @@ estimate_parasitics -placement
 # 2 beside their FIFO, so the hop from the first stage at the fabric pins
 # spans the whole route of about 600 um. Stage 1 is set in a band above the
 # port's pins, under the long arm's top edge, and stage 2 in the corridor's
-# cell band under the middle of the port's own partition, so that the bus
-# rises over the partition on M7 to its macro row. The return stages take the
-# same places in reverse. Set at the channels beside the partitions, which may
-# not be wider than 12 um, port 2's bus went round its channel and missed
-# setup by 267.6 ps after routing (run top_route_2).
+# cell band beside the way north to the port's macros, west of partition 0 or
+# at the channel west of the port's own partition. The return stages take the
+# same places in reverse. Under the middle of each port's own partition, with
+# the PCS turns spread over the corridor's whole height, global routing
+# overflowed where the PCS buses of ports 0, 1 and 3 cross in the corridor
+# beside partition 3's east end (run top_gr_14).
 set block [ord::get_db_block]
 proc box_um {inst} {
   set box [$inst getBBox]
@@ -113,8 +114,12 @@ for {set port 0} {$port <= 2} {incr port} {
     [dict get $stages credit 1] [dict get $stages ready 1]]
   set_in_box $first $pins_west [expr {$long_top - $stage_one_depth}] $pins_east $long_top
 
-  lassign [box_um [$block findInst u_port$port]] own_west - own_east
-  set center [expr {($own_west + $own_east) / 2}]
+  if {$port == 0} {
+    set center [expr {$partition_west + $stage_two_width / 2}]
+  } else {
+    set center [expr {([lindex [box_um [$block findInst u_port[expr {$port - 1}]]] 2] \
+      + [lindex [box_um [$block findInst u_port$port]] 0]) / 2}]
+  }
   set second [concat [dict get $stages valid 2] [bits $stages data 2] [bits $stages end 2] \
     [dict get $stages credit 0] [dict get $stages ready 0]]
   set_in_box $second [expr {$center - $stage_two_width / 2}] [expr {$short_bottom - $corridor_cells}] \
@@ -174,12 +179,11 @@ buffer_ports -inputs -outputs
 # first leg stays in the corridor and the second in the column. The turns are
 # kept below the partitions' edge, because the router's first pattern route
 # of a leg that ends above it ran along the partition row. They take the
-# corridor's whole height at the column, where the PCS pins of ports 3 and 4
-# also enter it. With the turns in the top 30 um alone, global routing
-# overflowed at the column's west edge (run top_gr_8), and the 60.75 um above
-# the notch's horizontal edge hold only about 1,460 of the 1,805 wires at 70%
-# use. Port 0, with the longest path, takes the top third and port 2 the
-# lowest, and the bits keep the order of their partition pins.
+# whole height from the notch's horizontal edge to the corridor's top, where
+# the PCS pins of ports 3 and 4 also enter the column: with the turns in the
+# top 30 um alone, global routing overflowed at the column's west edge (run
+# top_gr_8). Port 0, with the longest path, takes the top third and port 2
+# the lowest, and the bits keep the order of their partition pins.
 # The net from each turn to its output buffer is kept from later repair: the
 # setup repair after the clock tree removed a fifth of the turns, which left
 # single wires of over 200 um from the corridor to the pins that the router
@@ -192,7 +196,16 @@ proc floorplan_value {name} {
 set column_west [floorplan_value pcs_column_west]
 set column_east [floorplan_value pcs_column_east]
 set turn_top [expr {[floorplan_value pcs_corridor_top] - 0.5}]
-set turn_bottom [expr {$long_top + 1.0}]
+set die_right [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set notch_y {}
+set points [[$block getDieAreaPolygon] getPoints]
+for {set i 0} {$i < [$points size]} {incr i} {
+  set point [$points get $i]
+  if {[ord::dbu_to_microns [$point getX]] == $die_right && [$point getY] > 0} {
+    set notch_y [ord::dbu_to_microns [$point getY]]
+  }
+}
+set turn_bottom [expr {$notch_y + 1.0}]
 set band [expr {($turn_top - $turn_bottom) / 3.0}]
 set lanes 8
 set lane [expr {($column_east - $column_west) / $lanes}]
