@@ -441,3 +441,47 @@ and DRC is the detailed router's count at its last iteration.
      - 0 (top_gr_12)
      - 0
      - 393,100 (die box)
+   * - top_clock_1
+     - none (diagnostic on top_route_3)
+     - bmtx
+     - core_clk arrivals by area, placement estimates against the routed extraction (est.)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top_ir_1
+     - 37baa5e (grid)
+     - bmtx
+     - static drop of the macros on floorplan grids with sign-off's powers; 1.72% and 1.87% with the new grid (est.)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 393,100 (die box)
+   * - port_relbench_1
+     - 8ef2c2b
+     - bmtx_port
+     - mutants, coverage and bench with the two benches swapped; swap not taken
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top_gr_14
+     - 38884e0, c9397a2, 557c299 (flow)
+     - bmtx
+     - write stages under the partitions with spread turns; global route stopped after 24 of 50 iterations, reverted (est.)
+     - 45,573 (tree stage)
+     - -40.4 (tree stage, SS alone)
+     - -5.42 (SS alone)
+     - +6.4 (tree stage, FF alone)
+     - 15,315 after 3 iterations (2,701 for top_gr_13)
+     - not run
+     - 393,100 (die box)
