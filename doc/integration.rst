@@ -17,8 +17,8 @@ chip are listed at the end.
 Outline and placement
 ---------------------
 
-The routed top of run ``top_route_1`` measured 876.96 x 438.48 um with
-5,685 pins in its hand-off LEF. The outline follows the partition's size
+The routed top of run ``top_route_3`` measures 886.68 x 443.34 um, with the
+5,683 signal pins of the table below. The outline follows the partition's size
 at each floorplan, so the LEF of the current hand-off is the reference, and
 the specification's limit on the die area (at most 400,000 um2 for the
 bounding box) holds for every outline. The notch is about 0.4 of the width
@@ -224,11 +224,11 @@ both corners allows.
 During a rate change ``pcs_clk_N`` stops low and the PCS bus carries idles,
 as Bourke-MTX interface (Rates) gives.
 
-The last routed top, run ``top_route_1``, missed these budgets by 704.6 ps
-at 400G in sign-off. The current flow, after its clock tree, keeps the PCS
-outputs of every port at +102.5 ps of setup or more at the slow corner
-(run ``top_gr_7``) and +28.6 ps of hold or more at the fast corner (run
-``top_gr_8``). Both are estimates before routing.
+In sign-off of the routed top of run ``top_route_3`` the PCS outputs
+missed these budgets by up to 121.7 ps at 400G at the slow corner (port 1,
+199 outputs), where the buses of the short arm take longer ways through its
+passages than the tree stage estimates, and met them at the fast corner
+(est.).
 
 Port budgets
 ------------
@@ -349,8 +349,8 @@ Power
 The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are
 the block's M9 straps, 1.6 um wide at a pitch of 21.6 um, and the chip grid
 connects to them on M9. Below them the top has M8 straps at half that
-pitch, crossing both macro rows, and M7 straps that join the partitions'
-M6 supply pins. Each partition carries its own grid on M1 to M6.
+pitch, M7 straps that join the partitions' M6 supply pins, and two M7 pairs
+over each FIFO macro. Each partition carries its own grid on M1 to M6.
 
 The static IR drop of 3% is shared between the levels, since the partition
 is fed through the top grid and the two drops add. The chip's drop up to
@@ -369,10 +369,10 @@ the block's M9 pins comes on top of it.
      - ``port_signoff_1`` (sign-off)
    * - top
      - 2%, its M9 supply pins
-     - 16.3% (VDD) and 17.5% (VSS) at the northern FIFO macros, with the
-       grid before the M8 straps crossed both rows (the current grid is
-       not yet measured)
-     - ``top_route_1`` (sign-off)
+     - 6.28% (VDD) and 5.95% (VSS) at the FIFO macros with the grid before
+       the macros' M7 pairs; 1.72% and 1.87% with the current grid on a
+       floorplan database, macros only (est.)
+     - ``top_route_3`` (sign-off); ``top_ir_1``
 
 Sign-off of run ``top_route_1`` read 670.3 mW for the block on the
 testbench's workload at the typical corner, with each FIFO macro counted at
@@ -419,23 +419,25 @@ reach the chip.
    * - item
      - effect on the chip
    * - ``top_signoff``
-     - The last routed top (run ``top_route_1``) fails sign-off on slack,
-       electrical, clocks, IR drop, routing, DRC, LVS and mutants. Its
-       views can be used to plan the chip but not to sign it off.
+     - The last routed top (run ``top_route_3``) fails sign-off on slack
+       (setup -293.1 ps on port 2's write bus, -121.7 ps at the PCS
+       outputs, hold -8.9 ps at FF and -47.8 ps in shift), electrical,
+       clocks and IR drop, and its DRC has no verdict yet. Its views can be
+       used to plan the chip but not to sign it off.
    * - ``flat_timing``
      - Timed flat, the routed top misses setup by 711.6 ps at the PCS
        outputs, hold by 115.6 ps and shift hold by 426.3 ps (run
        ``top_route_1``). The current flow repairs hold in shift mode too,
        which is not yet routed.
    * - ``top_clock_targets``
-     - The routed top misses the ``core_clk`` skew (529.1 ps at SS) and the
-       ``port_clk_0`` insertion (613.0 ps at 400g SS). The trees of the
-       current flow meet every clock target before routing (run
-       ``top_gr_5``, est.).
+     - The routed top meets the ``port_clk`` insertion and skew but misses
+       the ``core_clk`` skew (153.4 ps at SS, run ``top_route_3``), so the
+       fabric registers spread by 57.6 ps against the 40 ps that the
+       fabric budgets assume.
    * - ``top_ir``
-     - The top's own drop was 16.3% and 17.5% against its 2% (run
-       ``top_route_1``). The grid has changed since and is not yet
-       measured.
+     - The top's own drop was 6.28% and 5.95% against its 2% (run
+       ``top_route_3``). The current grid gives 1.72% and 1.87% before
+       placement (est.) and is not yet routed.
    * - ``late_start_skid_lead``
      - One payload read a cycle cannot keep up with ready frames whose FIFO
        entries outnumber their beats: in a run of twenty 81-byte frames
