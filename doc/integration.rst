@@ -227,8 +227,8 @@ as Bourke-MTX interface (Rates) gives.
 In sign-off of the routed top of run ``top_route_3`` the PCS outputs
 missed these budgets by up to 121.7 ps at 400G at the slow corner (port 1,
 199 outputs), where the buses of the short arm take longer ways through its
-passages than the tree stage estimates, and met them at the fast corner
-(est.).
+passages than the tree stage estimates, and by up to 20.6 ps at the fast
+corner (port 0, 5 outputs, est.).
 
 Port budgets
 ------------
@@ -431,9 +431,9 @@ reach the chip.
        which is not yet routed.
    * - ``top_clock_targets``
      - The routed top meets the ``port_clk`` insertion and skew but misses
-       the ``core_clk`` skew (153.4 ps at SS, run ``top_route_3``), so the
-       fabric registers spread by 57.6 ps against the 40 ps that the
-       fabric budgets assume.
+       the ``core_clk`` skew (153.4 ps at SS, run ``top_route_3``), and
+       486 fabric registers lie more than the 40 ps that sign-off allows
+       from the ``core_clk`` mean (57.6 ps at most).
    * - ``top_ir``
      - The top's own drop was 6.28% and 5.95% against its 2% (run
        ``top_route_3``). The current grid gives 1.72% and 1.87% before
