@@ -2,10 +2,9 @@ Bourke-MTX interface
 ====================
 
 Bourke-MTX takes Ethernet frames for eight ports from the egress fabric and
-sends them to the PCS of each port as a 400GMII-style beat stream. This
-document gives what is seen at the pins of the top level ``bmtx`` and at the
-boundary of the partition ``bmtx_port``, with every rule that a testbench
-needs. ``N`` is a port number (0 to 7).
+sends them to the PCS of each port as a 400GMII-style beat stream. Its
+behaviour is specified at the pins of the top level ``bmtx`` and at the
+boundary of the partition ``bmtx_port``. ``N`` is a port number (0 to 7).
 
 Top-level ports
 ---------------
@@ -129,8 +128,8 @@ Top-level ports
      - scan_clk
      - scan chain outputs
 
-Every clock input is mutually asynchronous to every other. ``scan_mode`` and
-``scan_en`` are 0 in functional operation.
+The clock inputs are mutually asynchronous. ``scan_mode`` and ``scan_en`` are
+0 in functional operation.
 
 Fabric interface
 ----------------
@@ -139,8 +138,8 @@ Each port has a transmit FIFO of 64 entries of 40 bytes. The fabric writes
 one entry per ``core_clk`` cycle in which ``fab_valid_N`` is 1, and it may
 only do so while it holds a credit. It holds no credit after reset. Credits
 come back on ``fab_credit_N``, one in each cycle in which the pin is 1. The
-FIFO never overflows while the fabric obeys its credits, so the block does
-not check it.
+block does not check for overflow, because the FIFO cannot overflow while the
+fabric obeys its credits.
 
 Frames arrive byte-packed without preamble, SFD or FCS. The first byte of a
 frame goes to byte 0 of an entry, or to the byte after the end of the
@@ -157,23 +156,23 @@ previous frame. ``fab_end_N`` describes the entry:
    * - 6
      - error flag of the frame that ends in the entry (0 when bits 5 to 0 are 63)
    * - 7
-     - 1: the bytes after the end are empty, and the next frame starts at
-       byte 0 of the next entry; 0: the next frame starts at the byte after
-       the end
+     - 1 when the bytes after the end are empty and the next frame starts at
+       byte 0 of the next entry, 0 when the next frame starts at the byte
+       after the end
 
 An entry holds at most one end. A frame that would end in the entry where
-the previous frame ended starts at byte 0 of the next entry instead, so the
+the previous frame ended starts at byte 0 of the next entry instead, and the
 fabric then sets bit 7 with the first end. Bit 7 is ignored at offset 39.
-Offsets 40 to 62 are never sent. Bytes that belong to no frame are ignored.
+Offsets 40 to 62 are not used. Bytes that belong to no frame are ignored.
 Frames are 1 to 9,596 bytes long.
 
 The fabric sets bit 7 on the last entry before a pause, because the block
-sends every byte after an end without bit 7 as the start of a frame.
+takes any byte after an end without bit 7 as the start of a frame.
 
 ``fab_ready_N`` is 0 while the FIFO of port N or the logic behind it is in
 reset (``core_rst_n``, ``port_rst_n_N``). While it is 0, an offered entry is
 ignored and the fabric clears its credit count for port N. When it rises,
-the FIFO is empty and 64 credits follow, one per cycle; the first entry
+the FIFO is empty and 64 credits follow, one per cycle. The first entry
 written after that starts a frame.
 
 PCS interface
@@ -225,38 +224,61 @@ Gap and deficit idle count
 
 A frame starts in byte 0 of a word. The gap is counted in bytes from the
 terminate (included) to the next start (excluded). The port keeps a deficit
-idle count D from 0 to 7, which is 0 after port reset. After each terminate
-at line position p, let r be (p + 12) mod 8:
+idle count D from 0 to 7, which is 0 after port reset. After a terminate at
+line position p, with r = (p + 12) mod 8, the gap and the new value of D are
+as follows.
 
-- r = 0: the gap is 12 bytes and D stays.
-- D + r <= 7: the gap is 12 - r bytes and D becomes D + r.
-- otherwise: the gap is 20 - r bytes and D becomes D + r - 8.
+.. list-table::
+   :header-rows: 1
 
-Gaps are therefore 5 to 19 bytes long and average 12. This is the earliest
-start. When the next frame is not ready then (see the start threshold), the
-port sends idles until it is, starts on the first free word and clears D to 0.
+   * - condition
+     - gap (bytes)
+     - new D
+   * - r = 0
+     - 12
+     - D
+   * - r > 0 and D + r <= 7
+     - 12 - r
+     - D + r
+   * - r > 0 and D + r > 7
+     - 20 - r
+     - D + r - 8
+
+Gaps are therefore 5 to 19 bytes long and average 12. The gap gives the
+earliest start. When the next frame is not ready at that word (see Start
+threshold and underrun), the port sends idles until it is, starts on the
+first free word and clears D to 0.
 
 Start threshold and underrun
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A frame is started only when its end entry is in the FIFO or at least four
-of its entries are, counting the first. A fabric that writes every entry of
-a frame in consecutive ``core_clk`` cycles after the first then never lets
-the FIFO run empty, because ``core_clk`` is not slower than the port clock.
-An entry counts for the threshold at most 20 port clock cycles after the
-``core_clk`` cycle that wrote it, so a frame whose fourth or end entry was
-written that long before its earliest start must start there. Once an entry
-counts it keeps counting, so a frame that is ready in the beat that holds
-the previous terminate starts at its earliest word, also when that word lies
-in the next beat.
+of its entries are, counting the first. A fabric that writes the remaining
+entries of a frame in consecutive ``core_clk`` cycles after the first cannot
+let the FIFO run empty, because ``core_clk`` is not slower than the port
+clock. An entry counts for the threshold at most 20 port clock cycles after
+the ``core_clk`` cycle that wrote it. A frame whose fourth or end entry was
+written that long before its earliest start must therefore start there. Once
+an entry counts, it keeps counting. A frame that is ready in the beat that
+holds the previous terminate therefore starts at its earliest word, also when
+that word lies in the next beat.
 
 An underrun is the FIFO empty when the next bytes of a frame in progress are
-due. The port then ends the frame: the first word that the bytes at hand do
-not fill completely carries eight error characters instead, and the word after
-it begins with the terminate. Bytes of that partly filled word are dropped.
-The rest of the frame is read and discarded up to its end entry.
-The frame is counted as an underrun abort. The next frame starts after its
+due. The port then ends the frame. The first word that the bytes at hand do
+not fill completely carries eight error characters instead, and the word
+after it begins with the terminate. Bytes of that partly filled word are
+dropped. The rest of the frame is read and discarded up to its end entry, and
+the frame is counted as an underrun abort. The next frame starts after its
 gap as usual.
+
+Latency
+~~~~~~~
+
+From the payload read of the FIFO entry that holds the first byte of a frame
+to the register that sends the beat with the start word to the PCS there are
+at most 8 ``port_clk_N`` cycles. They are counted from the edge at which the
+macro samples the last read of that entry before the beat to the edge that
+loads the beat into ``pcs_data_N``.
 
 Frames in error and aborts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,33 +289,26 @@ carries eight error characters. Because the terminate is always sent, the
 PCS leaves its error state on the terminate and the next frame arrives
 intact. Such a frame is counted as an error frame.
 
-A reset of the read side of FIFO N alone (``core_rst_n``) restarts the frame
-machine of port N: a frame in progress ends the same way as an underrun and
-is counted as a reset abort (a frame whose terminate is already in the beat
-being sent ends normally), and the next frame begins with the first entry
-written after ``fab_ready_N`` rises. ``port_rst_n_N`` resets the whole port:
-its PCS outputs carry idles from the fourth ``port_clk_N`` cycle after the
-pin falls at the latest, and a frame in progress is cut without a terminate,
-which the PCS codes as an error.
+A reset of the read side of FIFO N alone, which ``core_rst_n`` causes,
+restarts the frame machine of port N. A frame in progress ends the same way
+as an underrun and is counted as a reset abort, except that a frame whose
+terminate is already in the beat being sent ends normally. The next frame
+begins with the first entry written after ``fab_ready_N`` rises.
 
-Latency
-~~~~~~~
-
-From the payload read of the FIFO entry that holds the first byte of a frame
-to the register that sends the start word's beat to the PCS there are at most
-8 ``port_clk_N`` cycles. They are counted from the edge at which the macro
-samples the last read of that entry before the beat to the edge that loads the
-beat into ``pcs_data_N``.
+``port_rst_n_N`` resets the whole port. Its PCS outputs carry idles from the
+fourth ``port_clk_N`` cycle after the pin falls at the latest. A frame in
+progress is cut without a terminate, which the PCS codes as an error.
 
 Rates
 -----
 
 Each port runs at 400G (``port_clk_N`` from ``lineA_clk_N``) or at 200G
 (from ``lineB_clk_N``). The applied rate is 400G after port reset. Software
-requests a rate in register RATE. The port finishes the frame in progress,
-starts no new one, empties its pipeline to the PCS, then changes the applied
-rate; the clock mux of the port then switches without a high or low phase of
-``port_clk_N`` shorter than 400 ps. While it switches, ``port_clk_N`` and
+requests a rate in register RATE. When the request differs from the applied
+rate, the port finishes the frame in progress, starts no new one and empties
+its pipeline to the PCS. It then changes the applied rate, and the clock mux
+of the port switches without a high or low phase of ``port_clk_N`` shorter
+than 400 ps. While it switches, ``port_clk_N`` and
 ``pcs_clk_N`` stay low for at most 40 ns, and the PCS bus carries idles
 before and after the pause. The port starts frames again 8 port clock cycles
 after the change. A ring reset does not change any rate.
@@ -301,9 +316,9 @@ after the change. A ring reset does not change any rate.
 Register ring
 -------------
 
-The ring carries 16-bit words on ``ring_in`` and ``ring_out``, registered once
-in each block, so a block adds one ``ring_clk`` cycle. The word 0x0000 is
-idle. A message is one header word followed by its other words in
+The ring carries 16-bit words on ``ring_in`` and ``ring_out``. Each block
+registers the ring once and adds one ``ring_clk`` cycle of delay. The word
+0x0000 is idle. A message is one header word followed by its other words in
 consecutive cycles:
 
 .. list-table::
@@ -328,18 +343,18 @@ Header word:
    * - 15 to 14
      - kind: 01 read, 10 write, 11 response (00 is idle)
    * - 13 to 10
-     - hop count (requests); status (responses: 0 good, 1 port in reset,
-       2 no such register)
+     - hop count in a request, status in a response (0 good, 1 port in
+       reset, 2 no such register)
    * - 9 to 0
      - tag, copied from the request into the response
 
 A block passes on a request with a hop count other than 0 after subtracting
-1, and takes a request with a hop count of 0. It replaces the taken
-request's words with idles and later sends its response in the same place on
-the ring. The ring master has one request outstanding at a time, so the
-block sends its response into idle words. Responses of other blocks pass
-unchanged. Address bits 15 to 12 select port N (0 to 7) or the block
-registers (8); bits 11 to 0 select a 16-bit register.
+1, and takes a request with a hop count of 0. It replaces the words of the
+request that it takes with idles and later sends its response in the same
+place on the ring. The ring master has one request outstanding at a time,
+and the response therefore goes into idle words. Responses of other blocks
+pass unchanged. Address bits 15 to 12 select port N (0 to 7) or the block
+registers (8), and bits 11 to 0 select a 16-bit register.
 
 Block registers (address 0x8000 and up):
 
@@ -371,23 +386,44 @@ Port registers (address 0xN000 and up):
    * - 0x000
      - RATE
      - R/W
-     - bit 0: requested rate (0 = 400G, 1 = 200G), written; bit 1: applied
-       rate, read only; bit 2: 1 while a change is pending; bits 15 to 3
-       read 0. The requested rate is held in the port, so a port reset
-       clears it and a ring reset keeps it
+     - requested and applied rate (bits below)
    * - 0x100 + 4i + w
      - STAT i, word w
      - R
-     - 16-bit word w of the 64-bit counter i; a read of word 0 copies all 64
-       bits of the counter to the port's one holding register, and words 1
-       to 3 of any counter read that copy
+     - 16-bit word w of the 64-bit counter i
+
+RATE bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - access
+     - content
+   * - 0
+     - R/W
+     - requested rate (0 = 400G, 1 = 200G)
+   * - 1
+     - R
+     - applied rate
+   * - 2
+     - R
+     - 1 while a change is pending
+   * - 15 to 3
+     - R
+     - 0
+
+The requested rate is held in the port. A port reset clears it, and a ring
+reset leaves it unchanged. A read of STAT word 0 copies all 64 bits of that
+counter into the single holding register of the port. A read of word 1, 2
+or 3 of any counter returns that copy.
 
 An access to a port in reset (``port_rst_n_N`` low, or the frame machine
 still in reset after it) is answered by the ring node with status 1 and
 data 0 within 8 ``ring_clk`` cycles. RESET bit N reads 1 over the same
 time, and an access made once it reads 0 is served by the port. A core reset
 leaves the port registers in service. An access to an unused address returns
-status 2 and data 0; a write to a read-only register is ignored with status
+status 2 and data 0. A write to a read-only register is ignored with status
 0. The data word of a write response is 0.
 
 A request is served when ``ring_rst_n`` is high at the ``ring_clk`` edge
@@ -403,7 +439,8 @@ Statistics counters
 
 Counters are 64 bits wide, count once per frame at its terminate, wrap, and
 are cleared only by port reset. Frame lengths here count frame, pad and FCS
-bytes (64 to 9,600).
+bytes (64 to 9,600). The number of counters, ``N_STATS``, is given in
+Bourke-MTX specification (Units of the partition).
 
 .. list-table::
    :header-rows: 1
@@ -423,9 +460,9 @@ bytes (64 to 9,600).
    * - 5
      - reset aborts
    * - 6 to N_STATS-1
-     - good frames by length, bins starting at 64, 65, 128, 256, 512, 1024,
-       1519, 2048, 4096 and 8192 bytes in that order; the last bin present
-       is open-ended
+     - good frames by length, in bins starting at 64, 65, 128, 256, 512,
+       1024, 1519, 2048, 4096 and 8192 bytes in that order. The last bin
+       present is open-ended
 
 When requests meet
 ~~~~~~~~~~~~~~~~~~
@@ -442,9 +479,10 @@ When requests meet
    * - RATE written again while a change is pending
      - the last value written is applied
    * - access that meets a port reset
-     - status 1, data 0, a write is lost; the ring never waits for the port
+     - status 1 and data 0, and a write is lost. The ring does not wait for
+       the port
    * - port reset ending during an access
-     - the access answered with status 1; the next access is served
+     - the access is answered with status 1, and the next access is served
    * - FIFO full
      - cannot happen under the credit rule
    * - FIFO empty at a frame start
@@ -457,15 +495,16 @@ When requests meet
 Resets
 ------
 
-Each reset is asynchronous at the pin and acts synchronously inside, so every
-clock keeps running through it. Each must be held low for at least 48 ns.
+Each reset is asynchronous at the pin and acts synchronously inside, and the
+clocks must keep running through it. Each reset must be held low for at
+least 48 ns.
 ``fab_ready_N`` falls within 8 ``core_clk`` cycles of a pin that clears FIFO N
 falling, and an entry written in those cycles may be lost. After
 ``core_rst_n`` falls, the PCS bus of every port carries idles within 30 ns,
 after the abort of a frame in progress.
 
-``ring_rst_n`` acts on the ring node's own words from the fourth
-``ring_clk`` edge after the pin falls at the latest. A response already begun
+``ring_rst_n`` acts on the words that the ring node originates from the
+fourth ``ring_clk`` edge after the pin falls at the latest. A response already begun
 by then is sent whole, and its data word is 0 if the reset meets it. With
 ``ring_rst_n`` low from power-up, ``ring_out`` is defined from the third
 ``ring_clk`` edge. The words before it come from the node's power-up state
@@ -492,7 +531,7 @@ and belong to no message.
 Partition boundary
 ------------------
 
-The partition ``bmtx_port`` runs on ``port_clk`` alone. Every input is
+The partition ``bmtx_port`` runs on ``port_clk`` alone. All inputs are
 synchronous to it except ``reg_addr``, ``reg_write`` and ``reg_wdata``,
 which are held stable by the ring side while ``reg_req`` is 1.
 
@@ -522,8 +561,8 @@ which are held stable by the ring side while ``reg_req`` is 1.
    * - ``end_rdata``
      - 64
      - in
-     - the word read, from the edge that samples the read; byte j (bits 8j+7
-       to 8j) is the ``fab_end`` of entry 8 x ``end_raddr`` + j
+     - the word read, from the edge that samples the read. Byte j (bits
+       8j+7 to 8j) is the ``fab_end`` of entry 8 x ``end_raddr`` + j
    * - ``pay_ren``, ``pay_raddr``
      - 1, 6
      - out
@@ -619,26 +658,26 @@ The read names word ``L[5:3]`` and takes ``n`` entries, bytes ``L[2:0]`` to
      -
      - the scheduler plans with the ``n`` entries
 
-``end_ren`` is 0 in every cycle after a cycle with no read decided, and
-``end_raddr`` is then of no meaning. Words are read in pointer order, one a
-cycle at most, in every cycle that the rule allows, so the order is fixed and
-none of it is free. A word is read again when ``W`` had stopped inside it,
+``end_ren`` is 0 in a cycle that follows a cycle with no read decided, and
+``end_raddr`` is then undefined. Words are read in pointer order, at most one
+a cycle, in each cycle that the rule allows. The order of the reads is
+therefore fixed. A word is read again when ``W`` had stopped inside it,
 for the entries that ``W`` has passed since. Between two resets no byte is
 taken twice in a lap, no byte of an entry at or past ``W`` is taken, and no
 register of the partition loads a byte that it does not take.
 
 ``core_clk`` can write a byte of the word that the macro reads at the same
 edge. Only the written byte can change, under the write mask, and it belongs
-to an entry at or past ``W``. Every byte that the partition takes is
-therefore the value written before its entry reached ``W``, and the written
-byte, which reads as its old or its new value, is not taken.
+to an entry at or past ``W``. A byte that the partition takes is therefore
+the value written before its entry reached ``W``. The written byte, which
+reads as its old or its new value, is not taken.
 
 No read is decided in a cycle with ``restart`` high, so ``end_ren`` is 0 in
 the cycle after it. ``restart`` also clears ``L`` and drops every read in
-flight, whose entries never count as landed. ``rst_n`` does the same one cycle
-later, because the partition registers it once. After either,
-``L`` is 0, and the write side is still in reset, since it leaves reset only
-after the read side. ``W`` is therefore 0 in the first cycle after the reset,
+flight, whose entries do not count as landed. ``rst_n`` does the same one
+cycle later, because the partition registers it once. After either, ``L`` is
+0 and the write side is still in reset, since it leaves reset only after the
+read side. ``W`` is therefore 0 in the first cycle after the reset,
 and the first read, of word 0, is decided in the first cycle in which ``W``
 differs from 0, with ``n`` the smaller of ``W`` and 8.
 
@@ -697,7 +736,7 @@ an underrun frame and the age of each read). There, within these rules and
 the bound of the Latency section, the order of the reads and how often an
 entry is read are free.
 
-An entry is freed by its last payload read, so ``rd_gray`` passes an entry only
-after every read of it. ``rd_gray`` moves by at most one entry a cycle, because
-it crosses to ``core_clk`` in Gray code and the crossing relies on one bit
-changing at a time (Bourke-MTX specification, Crossings).
+An entry is freed by its last payload read, and ``rd_gray`` passes an entry
+only after all reads of it. ``rd_gray`` moves by at most one entry a cycle,
+because it crosses to ``core_clk`` in Gray code and the crossing relies on one
+bit changing at a time, as Bourke-MTX specification (Crossings) derives.
