@@ -90,20 +90,20 @@ a hold register there.
 Latency
 -------
 
-The payload read of an entry is chosen in cycle ``r`` and sampled by the
-macro at ``e(r+2)``. A beat planned in cycle ``s`` is loaded into the PCS
-register at ``e(s+8)``, so the latency from the read to that beat is
-``s - r + 6`` cycles. The specification allows 8, so the entry that holds the
-first byte of a frame must be read no more than 2 cycles before the beat that
-places that byte. The scheduler knows whether the slot of each entry near the
-cursor was read in the last cycle or the one before, and reads that entry
-again in the beat's own cycle or in one of the two cycles before it when it
-is older. Entries other than the first one of a frame are not bound by the
+The payload read of an entry is chosen in cycle ``r`` and sampled by the macro
+at ``e(r+2)``. A beat planned in cycle ``s`` is loaded into the PCS register
+at ``e(s+8)``, so the latency from the read to that beat is ``s - r + 6``
+cycles. Bourke-MTX interface (Latency) allows 8, and the entry that holds the
+first byte of a frame must therefore be read no more than 2 cycles before the
+beat that places that byte. The scheduler knows whether the slot of each entry
+near the cursor was read in the last cycle or the one before, and reads that
+entry again in the beat's own cycle or in one of the two cycles before it when
+it is older. Entries other than the first one of a frame are not bound by the
 limit, and the read lead takes them one to three cycles before their beats.
 The start word is in the beat with the first byte or in the beat before it,
-so the start word is never later than the first byte.
+and it is therefore not later than the first byte.
 
-The worst cases need no extra stage, because every beat takes the same path
+The worst cases need no extra stage, because all beats take the same path
 through the fixed pipeline and only the read age varies:
 
 * Back-to-back frames. The entry that holds the first byte of the next frame
@@ -160,12 +160,13 @@ counts as holding no first byte, since the beat that starts that frame reads
 it anyway.
 
 Items 4 to 7 name an entry once the lookahead has passed it, which is two
-cycles before the scheduler sees its end offset. The scheduler keeps a flag for each of
-the six entries from the cursor on, loaded from the issued count like the
-flags of the start threshold. Items 1 to 3 need the end offsets and wait for
-them.
+cycles before the scheduler sees its end offset. The scheduler keeps a flag
+for each of the six entries from the cursor on, loaded from the issued count
+like the flags of the start threshold. Items 1 to 3 need the end offsets and
+wait for them.
 
-The reads ahead give the read lead of the specification (Payload read lead).
+The reads ahead give the read lead of Bourke-MTX specification (Payload read
+lead).
 A running frame that once had a free read takes each entry one beat before
 the beat that first uses it, so the beat that ends one frame and starts the
 next finds the end entry in place and reads the next frame's first entry in
@@ -173,9 +174,9 @@ its own cycle. Item 6 comes before item 7 because an entry that holds a
 frame's first byte and is read more than 2 cycles before its start is read
 again. Item 7 only fills a cycle that would otherwise make no read, and the
 age check of items 1 and 5 reads such an entry again when its start comes.
-Without item 7, a running frame whose next entries all held first bytes left
-that read unused, and in traffic without idle beats it then ran with no lead
-up to the beat of DR16.
+Without item 7, a running frame whose next entries all hold first bytes would
+leave that read unused, and in traffic without idle beats it would reach the
+beat of Bourke-MTX design review (DR16) with no lead.
 
 Items 4 and 5 apply between frames: in pad, FCS and idle beats, in the beat
 that ends a frame without starting the next one, and in the cycle that ends
@@ -188,8 +189,10 @@ that cycle's read can go to a prefetch instead. Short frames in a row can
 leave no other free read, and a later beat of three entries would then need
 two reads.
 
-An entry is freed when the cursor passes it. ``rd_gray`` follows the cursor
-two edges later, after the last macro read of the entry.
+An entry is freed when the cursor has passed it, after its last macro read.
+``rd_gray`` follows the cursor at least two edges later and moves one entry a
+cycle, because it may change only one bit a cycle, as Bourke-MTX interface
+(Payload reads) requires.
 
 Frame machine
 -------------
@@ -206,8 +209,8 @@ four of its entries are. In the beat that ends a frame, an entry whose
 end-offset read has been issued also counts towards the four, because it has
 been written to the FIFO. The next frame can begin two entries past the cursor
 there, and a read reaches the scheduler's view only four cycles after it is
-decided. When the gap rule puts the start word into the next beat,
-issued entries count in that idle beat as well, because the fourth entry can
+decided. When the gap rule puts the start word into the next beat, issued
+entries count in that idle beat as well, because the fourth entry can
 still be on its way from the end-offset macro there. A frame that is ready in
 the beat of the terminate therefore keeps its start word. It starts at the
 earliest word that the gap rule allows, and the deficit idle count is then
@@ -220,8 +223,9 @@ happens to a ready frame whose start word falls in the beat that sends the
 first bytes of the previous frame's end entry, when the rest of that entry is
 empty and the running frame has no read lead. The beat then needs the end
 entry and the next frame's first entry. The lead removes this case when a
-read has been free since the last beat that spent the lead, and traffic whose
-entries outnumber its beats leaves none (DR16 in Bourke-MTX design review).
+read has been free since the last beat that spent the lead. Traffic whose
+entries outnumber its beats leaves no free read, and it is listed as open in
+Bourke-MTX design review (DR16).
 
 Underrun, errors and restart
 ----------------------------
@@ -282,7 +286,7 @@ segment below it is all ones, which registered flags tell, so no carry passes
 more than one segment in a cycle. The byte counter adds up to 9,600 in its low
 16 bits and applies the carry out of them one cycle later. The read port
 selects a counter in one register stage and adds a carry that is still waiting
-in a second, so a read always sees the exact count. Two such carries are at
+in a second, so a read sees the current count. Two such carries are at
 least seven counts apart. The register unit therefore takes the counter value
 two cycles after it sets the index.
 
@@ -325,8 +329,8 @@ changes a planned beat.
 clears most registers of the scheduler, the read control and the statistics
 unit, so each of these units registers it once before it fans out. They enter
 and leave reset one cycle after the other units. The PCS register follows
-``rst_n`` directly, so the port sends idles from the cycle that the interface
-specification gives.
+``rst_n`` directly, and the port sends idles from the cycle that Bourke-MTX
+interface (Frames in error and aborts) gives.
 
 At placement, before the timing repair of the clock tree stage, the scheduler
 recurrence still misses the clock. The run records give its figures.
