@@ -1,14 +1,17 @@
 Bourke-MTX design review
 ========================
 
-The architecture was reviewed against the requirements before design work,
-by working concrete cases through it: area and pin counts against the
-floorplan, timing budgets across boundaries and corners, the clock and power
-plans, and the hazards of the design. Only faults shown with a failing case
-were kept. The architecture was fixed as given below and reviewed again,
-which found DR11 to DR15. The later change to whole-word reads of the
-end-offset macro was reviewed in the same way, which found DR16. A check
-marked not yet run does not exist yet.
+Each fault of the Bourke-MTX architecture below is shown by a failing case
+and listed with its severity, its fix and the test or run that covers it. A
+check marked not yet run does not exist yet.
+
+DR1 to DR10 come from a review of the architecture against the requirements
+before design work, which worked concrete cases through it (area and pin
+counts against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the hazards of the design). DR11 to DR15 come
+from a second review of the fixed architecture, and DR16 from the same kind
+of review of the whole-word reads of the end-offset macro. Faults that could
+not be shown with a failing case are not listed.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +42,7 @@ marked not yet run does not exist yet.
      - The partition owns the read side. The end-offset macro is read ahead
        into the skid buffer, the schedule runs on it, and each payload read
        is issued two cycles before use.
-     - latency assertion in the partition, active in every bench run, with
+     - latency assertion in the partition, active in all bench runs, with
        cases b2b_60 and b2b_40 (back-to-back 40-byte frames, one entry
        each). All runs pass with the bound of 8. With the bound lowered to
        7 in a trial build, ten of the eleven runs fail it, and cases b2b_60
@@ -53,7 +56,8 @@ marked not yet run does not exist yet.
        reset, and a port reset forces the select to lineA ahead of the
        synchronizers.
      - resets run, each port reset alone in mid-traffic, and the four-state
-       simulation (resets run passes in bench_rtl; four-state simulation not yet run)
+       simulation (resets run passes in bench_rtl; four-state simulation not
+       yet run)
    * - DR4
      - A core reset in the middle of a 1,500-byte frame makes the port
        underrun and discard up to the next end, which drops the first new
@@ -64,8 +68,8 @@ marked not yet run does not exist yet.
      - resets run, core reset in mid-frame and a frame in the first cycle
        after ``fab_ready_N`` rises (passes in run bench_rtl), and restart
        run, a core reset swept in steps of 0.4 cycles over a long frame and
-       the padded frame behind it, with every counter of port 0 read in full
-       (passes in the bench)
+       the padded frame behind it, with all counters of port 0 read in full
+       (passes in run bench_dr16)
    * - DR5
      - A rate change lands while a frame is still in the pipeline and the
        frame leaves on two clocks. A ring reset returns all ports to 400G
@@ -76,7 +80,7 @@ marked not yet run does not exist yet.
      - rate-switch run, ring reset alone under 200G traffic in the resets
        run (both pass in run bench_rtl). The first start after each change
        is timed to the beat, and the 200G run returns to 400G in the middle
-       of long frames (passes in the bench)
+       of long frames (passes in run bench_dr16)
    * - DR6
      - A read of a port in reset never gets its acknowledge and the ring
        hangs. With a toggle handshake the first access after reset completes
@@ -93,7 +97,8 @@ marked not yet run does not exist yet.
      - high
      - A test mux on every clock pin puts ``scan_clk`` on the mux registers
        in shift, and they stay out of the chains.
-     - sign-off timing in mode shift, scan shift simulation (not yet run; the early run of the top still finds core_clk registers unclocked in shift)
+     - sign-off timing in mode shift, scan shift simulation (not yet run; the
+       early run of the top still finds core_clk registers unclocked in shift)
    * - DR8
      - The corridor was sized at 45 wires per um including M2. On M4 and M6
        it carries about 24, so five PCS buses need about 75 um and the short
@@ -102,7 +107,11 @@ marked not yet run does not exist yet.
      - The corridor is sized on M4 and M6, its cells have a separate band,
        and H follows from the short-arm height.
      - global route overflow of the top at first placement, floorplan check
-       in CI (floorplan check in CI for the partition; the top is not yet routed)
+       in CI. The floorplan check runs in CI for the partition only. The
+       global route of the top ends without overflow in run top_gr_13, after
+       21 extra iterations, and the turn of the PCS buses at the notch corner
+       is sized below its need in Bourke-MTX specification (Routing
+       channels)
    * - DR9
      - At H = 340 um the horizontal notch edge is 272 um, too short for three
        partitions and two channels (294 um).
@@ -116,7 +125,8 @@ marked not yet run does not exist yet.
      - medium
      - The top is planned at 15,000 cells synthesized and about 25,000
        placed, with room for about 2,000 hold buffers per port.
-     - cell count by stage in the runs table (top_place_1: 12,610 synthesized, 30,299 placed)
+     - cell count by stage in the runs table (top_place_1: 12,610 synthesized,
+       30,299 placed)
    * - DR11
      - An error character in place of the terminate leaves the PCS in its
        error state, which a start block does not leave (IEEE 802.3
@@ -127,7 +137,7 @@ marked not yet run does not exist yet.
      - cases run with an error frame followed at once by a good frame (cases
        error_b2b and error_ends) and underrun run, both passing in run
        bench_rtl. The underrun run also stalls frames before their last
-       entry (passes in the bench)
+       entry (passes in run bench_dr16)
    * - DR12
      - An 81-byte frame from entry 0 and a 30-byte frame that starts in
        entry 3 need three FIFO entries in one output beat, but the rotator
@@ -165,45 +175,45 @@ marked not yet run does not exist yet.
      - The derivation includes padding and three-entry beats. The entry that
        holds a frame's first byte is read again before the beat that places
        it, and is freed only then.
-     - latency assertion in the partition (every bench run), cases run with case review_1_40 (a 1-byte frame sharing its entry with the next frame), passing in run bench_rtl
+     - latency assertion in the partition (all bench runs), cases run with
+       case review_1_40 (a 1-byte frame sharing its entry with the next
+       frame), passing in run bench_rtl
    * - DR16
-     - At either rate a frame ends in an entry whose first bytes go out in
-       the beat of its terminate, the rest of that entry is empty, the next
-       frame is ready, and the gap rule puts its start word in that beat.
-       The beat needs both the end entry and the next frame's first entry,
-       but the payload macros give one read a cycle, so the start goes to
-       word 0 of the next beat and D is cleared. Before the word reads of
-       the end-offset macro, +test=boundary_mixed +seed=36 fails this way at
-       port 1. A 90-byte
-       frame ends at byte 5 of entry 47 (end byte 0x85), its terminate is
-       byte 18 of the beat, and the 3,210-byte frame behind it, whose fourth
-       entry was written 75.8 ns before, starts 22 bytes after the
-       terminate instead of 6. The word reads of the end-offset macro do
-       not remove this. With them, +test=boundary_mixed fails this way for
-       seeds 1, 12, 13 and 36 of 1 to 60, against 26 failing seeds before,
-       and with the read pointer stepping one entry a cycle (commit
-       df8fc59) seeds 33 and 37 fail this way too. Seed 13 is the seed of
-       the bench's boundary run, which passed before. Every beat of a
-       running frame needs one new entry, and a frame's first entry is read
-       at most one cycle before its beat, so no cycle is free for the
-       second read while frames follow each other without an idle beat. In
-       seed 13 before the change, the long frame ahead of the failing pair
-       ran one payload entry ahead of its beats, so its terminate's beat
-       found the end entry already read. With the word reads it runs
-       without that lead.
+     - At either rate a frame ends in an entry whose first bytes go out in the
+       beat of its terminate, the rest of that entry is empty, the next frame
+       is ready, and the gap rule puts its start word in that beat. The beat
+       needs both the end entry and the next frame's first entry, but the
+       payload macros give one read a cycle, so the start goes to word 0 of the
+       next beat and D is cleared. Before the word reads of the end-offset
+       macro, +test=boundary_mixed +seed=36 fails this way at port 1. A 90-byte
+       frame ends at byte 5 of entry 47 (end byte 0x85), its terminate is byte
+       18 of the beat, and the 3,210-byte frame behind it, whose fourth entry
+       was written 75.8 ns before, starts 22 bytes after the terminate instead
+       of 6. The word reads of the end-offset macro do not remove this. With
+       them, +test=boundary_mixed fails this way for seeds 1, 12, 13 and 36 of
+       1 to 60, against 26 failing seeds before, and with the read pointer
+       stepping one entry a cycle (commit df8fc59) seeds 33 and 37 fail this
+       way too. Seed 13 is the seed of the bench's boundary run, which passed
+       before. Every beat of a running frame needs one new entry, and the first
+       entry of a frame is read at most one cycle before its beat, so no cycle
+       is free for the second read while frames follow each other without an
+       idle beat. In seed 13 before the change, the long frame ahead of the
+       failing pair ran one payload entry ahead of its beats, so its
+       terminate's beat found the end entry already read. With the word reads
+       it runs without that lead.
      - high
-     - A payload read lead of one entry (Bourke-MTX specification, Payload
-       read lead). A payload read can name every entry that the lookahead
+     - A payload read lead of one entry, as Bourke-MTX specification (Payload
+       read lead) gives. A payload read can name every entry that the lookahead
        has passed, and a cycle whose read no beat needs reads ahead, up to
-       three entries past the cursor, also an entry that holds a frame's
-       first byte, which the age check reads again before its start. A
-       running frame then reads each entry one beat before its use, and the
-       beat of this case reads only the next frame's first entry. The window
-       keeps its four slots. Traffic whose entries outnumber its beats, such
-       as a run of 81-byte frames that each end with bit 7 set, still uses
-       up the reads and starts late, since one read a cycle cannot keep up
-       with it. That remains open against the start rule of the interface
-       specification.
+       three entries past the cursor, also an entry that holds a frame's first
+       byte, which the age check reads again before its start. A running frame
+       then reads each entry one beat before its use, and the beat of this case
+       reads only the next frame's first entry. The window keeps its four
+       slots. Traffic whose entries outnumber its beats, such as a run of
+       81-byte frames that each end with bit 7 set, still uses up the reads and
+       starts late, since one read a cycle cannot keep up with it. That remains
+       open against the start rule of Bourke-MTX interface (Start threshold and
+       underrun).
      - boundary run, which goes on with boundary_mixed seeds 1, 12, 33, 36
        and 37 after seed 13. Each fails this way on the RTL of commit
        391810c and passes with the lead, and seeds 1 to 200 pass at 200G
