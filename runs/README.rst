@@ -485,3 +485,14 @@ and DRC is the detailed router's count at its last iteration.
      - 15,315 after 3 iterations (2,701 for top_gr_13)
      - not run
      - 393,100 (die box)
+   * - top_gr_15
+     - 32f2b49 (trial branch)
+     - bmtx
+     - write stages under the partitions alone; overflow in the same place as top_gr_14, not routed (est.)
+     - 
+     - 
+     - 
+     - 
+     - 12,133 after 3 iterations (2,916 for top_route_4)
+     - not run
+     - 393,100 (die box)

@@ -69,6 +69,4 @@ from partition 3 to its notch pins), where the lowered turns make the buses
 of the short arm descend across port 3's as it rises.
 
 Both changes are reverted (commit c2e8560). The macro and scan hold passes
-stay. The two placement changes were not tried apart, so it is not known
-whether the write stages under the partitions would route with the turns
-in their old place.
+stay. Run ``top_gr_15`` then moved the write stages alone.
