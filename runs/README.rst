@@ -496,3 +496,14 @@ and DRC is the detailed router's count at its last iteration.
      - 12,133 after 3 iterations (2,916 for top_route_4)
      - not run
      - 393,100 (die box)
+   * - top_route_4
+     - 18b7fc8 (flow)
+     - bmtx
+     - new grid and hold passes; global route without overflow after 19 extra iterations; detailed route stopped with the session in its second iteration (est.)
+     - 45,865 (tree stage)
+     - -22.4 (tree stage, SS alone)
+     - -4.08 (SS alone)
+     - +6.5 (tree stage, FF alone)
+     - 0 (19 extra iterations)
+     - 7,726 at half of the second iteration (stopped)
+     - 393,100 (die box)
