@@ -55,7 +55,8 @@ Detailed route
 
 Detailed routing started at 16:43 on 8 threads and had not finished when
 the session stopped. Its first iteration took 50 minutes and ended with
-15,053 violations (run ``top_route_3``: 36 minutes, 14,810), and its second
-was half done with 7,726 after 29 minutes, at about 30 GB. The run was
-stopped with the session, so this build has no routed database, and its
-sign-off, IR and clock figures are not measured.
+15,053 violations (run ``top_route_3``: 36 minutes, 14,810). Its second
+was half done with 7,726 after 29 minutes and still running after 55
+minutes, at about 31 GB. The run was stopped with the session, so this
+build has no routed database, and its sign-off, IR and clock figures are
+not measured.
