@@ -68,5 +68,8 @@ were PCS repeater chains of ports 0, 1 and 3 (to the turn buffers, and
 from partition 3 to its notch pins), where the lowered turns make the buses
 of the short arm descend across port 3's as it rises.
 
-Both changes are reverted (commit c2e8560). The macro and scan hold passes
+The placement is pictured in ``runs/top_gr_14_place.png``, with the write
+stages in the corridor's cell band under the upper partitions and the turn
+buffers down the column at the notch. Both changes are reverted (commit
+c2e8560). The macro and scan hold passes
 stay. Run ``top_gr_15`` then moved the write stages alone.

@@ -45,7 +45,18 @@ found nothing below its 60 ps margin.
 Global route
 ------------
 
-No overflow after 19 extra iterations (26 minutes). A global route of
+No overflow after 19 extra iterations (26 minutes):
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M4             5468151        534784            9.78%             0 /  0 /  0
+  M5             4961432        540626           10.90%             0 /  0 /  0
+  M6             3494110        218553            6.25%             0 /  0 /  0
+  M7             4568408        178916            3.92%             0 /  0 /  0
+  Total         31466179       3506953           11.15%             0 /  0 /  0
+
+The placement is pictured in ``runs/top_route_4_place.png``. A global route of
 three extra iterations on the tree-stage database left 2,916 overflows,
 against 2,701 for run ``top_gr_13``. The macros' M7 pairs take 1.5% of M7's
 capacity (4,568,408 against 4,636,401 tracks in the router's count).
