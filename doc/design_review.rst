@@ -114,10 +114,15 @@ not be shown with a failing case are not listed.
        channels)
    * - DR9
      - At H = 340 um the horizontal notch edge is 272 um, too short for three
-       partitions and two channels (294 um).
+       partitions and two channels (294 um, est.).
      - medium
-     - H is at least 368 um. The side-by-side width was corrected to 804 um.
-     - floorplan script of the top (H = 416.9 um, run top_place_1)
+     - H is at least 368 um (est.). The side-by-side width of the eight
+       partitions was corrected to 804 um (est.).
+     - floorplan script of the top, which takes H from the partition's
+       abstract. In run top_gr_11 this need sets H = 443.34 um, with three
+       partitions of 108.49 um and two channels of 10.8 um (347.1 um,
+       derived) under the horizontal notch edge of 0.8H (354.7 um). Runs
+       top_gr_12 and top_route_3 keep that floorplan
    * - DR10
      - The top's 15,000 cells left out about five hold buffers at each of
        3,296 macro inputs and the PCS bus repeaters, 17,000 to 27,000 cells
@@ -160,13 +165,17 @@ not be shown with a failing case are not listed.
    * - DR14
      - With four ports in the short arm the farthest port lay about 446 um
        from its clock pins, beyond the 320 um of the clock estimate (about
-       618 to 683 ps against 600 ps).
+       618 to 683 ps against 600 ps, est.).
      - high
      - Three ports in the short arm and two in the long arm west of the
-       notch. The farthest sink is about 344 um away.
-     - clock insertion delay measured on the routed top (run top_route_1,
-       make top-clock-report): port_clk_0 613.0 ps at 400g SS against 600 ps,
-       still open and listed under top_clock_targets
+       notch. The farthest sink is about 344 um away (est.), and 397.1 um
+       (derived) on the floorplan of run top_gr_11, as Bourke-MTX
+       specification (Clock structure) gives.
+     - clock insertion delay measured on the routed top (make
+       top-clock-report). Run top_route_3 meets the target, with port_clk
+       insertion at most 479.3 ps (port 3, 400g SS) and skew at most
+       56.9 ps (est.), where run top_route_1 read 613.0 ps at port 0. The
+       row top_clock_targets stays open on the core_clk skew
    * - DR15
      - The 8-cycle latency derivation left out padding, which adds beats
        between a read and the next frame's first byte when two frames share
