@@ -40,13 +40,18 @@ not be shown with a failing case are not listed.
        against a limit of 8.
      - high
      - The partition owns the read side. The end-offset macro is read ahead
-       into the skid buffer, the schedule runs on it, and each payload read
-       is issued two cycles before use.
+       into the skid buffer and the schedule runs on it. The entry that
+       holds a frame's first byte is read at most 2 cycles before the beat
+       that places that byte, as Bourke-MTX partition pipeline (Latency)
+       derives, and the payload read lead of one entry takes the other
+       entries earlier.
      - latency assertion in the partition, active in all bench runs, with
        cases b2b_60 and b2b_40 (back-to-back 40-byte frames, one entry
-       each). All runs pass with the bound of 8. With the bound lowered to
-       7 in a trial build, ten of the eleven runs fail it, and cases b2b_60
-       and b2b_40 alone reach 7 cycles
+       each). The twelve runs pass with the bound of 8 on the RTL of the
+       lead (run bench_dr16). With the bound lowered to 7 in a trial build
+       on the eleven runs of commit ad31fee, ten of them failed it, and
+       cases b2b_60 and b2b_40 alone reached 7 cycles. No run record repeats
+       the trial on the RTL of the lead
    * - DR3
      - A port reset also resets the clock mux, both gates close and the
        port's synchronous reset never sees an edge. Stale entries go out
