@@ -61,8 +61,9 @@ not be shown with a failing case are not listed.
        reset, and a port reset forces the select to lineA ahead of the
        synchronizers.
      - resets run, each port reset alone in mid-traffic, and the four-state
-       simulation (resets run passes in bench_rtl; four-state simulation not
-       yet run)
+       simulation. The resets run passes in runs bench_rtl and bench_dr16.
+       The four-state simulation is part of continuous integration, and no
+       run record gives its result
    * - DR4
      - A core reset in the middle of a 1,500-byte frame makes the port
        underrun and discard up to the next end, which drops the first new
@@ -102,8 +103,12 @@ not be shown with a failing case are not listed.
      - high
      - A test mux on every clock pin puts ``scan_clk`` on the mux registers
        in shift, and they stay out of the chains.
-     - sign-off timing in mode shift, scan shift simulation (not yet run; the
-       early run of the top still finds core_clk registers unclocked in shift)
+     - sign-off timing in mode shift, scan shift simulation. The scan shift
+       simulation passes on all 42 chains of the routed top of run
+       top_route_1 (52,790 scan flops). Sign-off of the routed top of run
+       top_route_3 misses hold in shift by 47.8 ps at SS (est.), and the
+       tree stage of run top_route_4 has no failing endpoint in shift at SS
+       and misses by 15.4 ps at FF (est.)
    * - DR8
      - The corridor was sized at 45 wires per um including M2. On M4 and M6
        it carries about 24, so five PCS buses need about 75 um and the short
@@ -135,8 +140,10 @@ not be shown with a failing case are not listed.
      - medium
      - The top is planned at 15,000 cells synthesized and about 25,000
        placed, with room for about 2,000 hold buffers per port.
-     - cell count by stage in the runs table (top_place_1: 12,610 synthesized,
-       30,299 placed)
+     - cell count by stage in the runs table. The top's logic synthesizes to
+       12,687 cells (run top_gr_11). Its tree stage holds 45,865 cells in run
+       top_route_4, over the plan's 25,000, and 10,203 of the 45,496 of
+       commit 977128c are fabric hold cells (run top_gr_13)
    * - DR11
      - An error character in place of the terminate leaves the PCS in its
        error state, which a start block does not leave (IEEE 802.3
@@ -164,9 +171,12 @@ not be shown with a failing case are not listed.
      - Output ``pcs_clk_N`` beside each PCS bus, a generated clock on it, and
        the PCS outputs constrained against it for setup and hold.
      - sign-off timing in modes 400g and 200g, rate-switch run with phases
-       measured on ``pcs_clk_N`` (the rate-switch run passes in bench_rtl;
-       sign-off of the routed top in run top_route_1 misses the PCS outputs
-       by 704.6 ps at 400g SS, still open and listed under top_signoff)
+       measured on ``pcs_clk_N``. The rate-switch run passes in runs
+       bench_rtl and bench_dr16, and on the routed netlists of run
+       top_route_1 at zero delay (run top_gatesim_2). Sign-off of the routed
+       top of run top_route_3 misses the PCS outputs by 121.7 ps at 400g SS
+       (port 1, est.), against 704.6 ps in run top_route_1. Still open and
+       listed under top_signoff
    * - DR14
      - With four ports in the short arm the farthest port lay about 446 um
        from its clock pins, beyond the 320 um of the clock estimate (about
