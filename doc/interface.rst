@@ -196,7 +196,8 @@ to the line first, and byte 0 first within a word. A byte with its
    * - start
      - 1
      - 0xFB
-     - byte 0 of a word, followed by six 0x55 and the SFD 0xD5 as data
+     - byte 0 of the start word, followed by six 0x55 and the SFD 0xD5 as
+       data
    * - terminate
      - 1
      - 0xFD
@@ -222,11 +223,11 @@ outputs of the partition, timed against ``pcs_clk_N``.
 Gap and deficit idle count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A frame starts in byte 0 of a word. The gap is counted in bytes from the
-terminate (included) to the next start (excluded). The port keeps a deficit
-idle count D from 0 to 7, which is 0 after port reset. After a terminate at
-line position p, with r = (p + 12) mod 8, the gap and the new value of D are
-as follows.
+The start word of a frame is one whole word of a beat, and it can be any of
+words 0 to 4. The gap is counted in bytes from the terminate (included) to
+the next start (excluded). The port keeps a deficit idle count D from 0 to 7,
+which is 0 after port reset. After a terminate at line position p, with
+r = (p + 12) mod 8, the gap and the new value of D are as follows.
 
 .. list-table::
    :header-rows: 1

@@ -200,9 +200,12 @@ Frame machine
 The scheduler plans one beat per cycle from the cursor (entry and byte of the
 next frame byte), the frame phase (data, or pad, FCS and terminate still to
 send), the earliest start word of the next frame and the deficit idle count.
-Frame data always starts in byte 0 of a word, so the first frame of a beat
-starts at output byte 0 and needs no output offset. Frames shorter than 60
-bytes are padded with zero bytes, which the CRC includes.
+The start word is one whole word of the beat, as Bourke-MTX interface (Gap
+and deficit idle count) gives, so a frame's data begins at byte 0 of the word
+after it. The data of a frame that runs on from the beat before fills the
+beat from output byte 0, and the head of a frame whose start word is word w
+begins at output byte 8(w + 1). Frames shorter than 60 bytes are padded with
+zero bytes, which the CRC includes.
 
 The next frame is ready when its end entry is in the skid buffer, or at least
 four of its entries are. In the beat that ends a frame, an entry whose
