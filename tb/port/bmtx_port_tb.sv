@@ -359,6 +359,51 @@ module bmtx_port_tb;
       fail($sformatf("rd_gray at %0d is past the write pointer %0d", rd_now, w_now));
   endfunction
 
+  // payload reads against the entry bound of the beat seven cycles later
+  typedef struct {
+    longint cycle;
+    longint resets;
+    bit [6:0] entry;
+  } bound_read_t;
+
+  bound_read_t bound_reads [$];
+  longint read_resets = 0;
+  longint bound_checked = 0;
+  longint bound_across_reset = 0;
+  int bound_furthest = -64;
+
+  // a read in a reset cycle of the read side, or one with such a cycle before its cursor byte, has its
+  // cursor in another lap of the pointers and is counted apart
+  function automatic void hold_read_for_bound(bit in_reset);
+    bound_read_t r;
+    r.cycle = cycle;
+    r.resets = in_reset ? -1 : read_resets;
+    r.entry = rd_m1 + 7'(6'(pay_raddr - rd_m1[5:0]));
+    bound_reads.push_back(r);
+  endfunction
+
+  // the first frame byte sent at or after a read's beat gives its cursor
+  function automatic void check_read_bound(Frame f, int index);
+    bound_read_t r;
+    bit [6:0] cursor;
+    int ahead;
+    cursor = f.entry_of(index).pointer;
+    while (bound_reads.size() > 0 && bound_reads[0].cycle + READ_AHEAD_CYCLES <= cycle) begin
+      r = bound_reads.pop_front();
+      if (r.resets != read_resets) begin
+        bound_across_reset++;
+        continue;
+      end
+      ahead = int'($signed(7'(r.entry - cursor)));
+      bound_checked++;
+      if (ahead > bound_furthest) bound_furthest = ahead;
+      if (ahead > READ_AHEAD_LIMIT)
+        fail($sformatf("payload read in cycle %0d of entry %0d is %0d entries past cursor %0d, at most %0d allowed %s",
+                       r.cycle, r.entry, ahead, cursor, READ_AHEAD_LIMIT,
+                       $sformatf("(%s, byte %0d, sent in cycle %0d)", f.describe(), index, cycle)));
+    end
+  endfunction
+
   // pcs stream
 
   typedef enum int {IDLE, DATA, AFTER_ERROR} parse_t;
@@ -526,6 +571,7 @@ module bmtx_port_tb;
                                                 current.line[line_index]);
       mismatch = 1;
     end
+    if (line_index < current.data.size()) check_read_bound(current, line_index);
     if (current.epoch == epoch && line_index < current.data.size()) begin
       e = current.entry_of(line_index);
       cursor_low = e.pointer & 7'h78;
@@ -749,6 +795,8 @@ module bmtx_port_tb;
     else if (settle > 0) settle--;
 
     if (restart || !rst_n) reset_cycle = cycle;
+    if (restart || !rst_n || !rst_n_m1) read_resets++;
+    if (pay_ren) hold_read_for_bound(restart || !rst_n || !rst_n_m1);
     check_end_read();
     check_payload(w_now, rd_now);
     read_made[cycle % 16] = pay_ren && settle == 0;
@@ -1174,6 +1222,10 @@ module bmtx_port_tb;
              good_frames, error_frames, underruns, reset_aborts, either_aborts);
     $display("%0d frames dropped by resets, %0d cut, longest clock pause %0.1f ns", dropped, cuts, pause_longest);
     $display("%0d reads ahead checked against the read order", ahead_checked);
+    $display("%0d payload reads checked against the bound of %0d entries past the cursor, furthest %0d",
+             bound_checked, READ_AHEAD_LIMIT, bound_furthest);
+    $display("%0d payload reads across a reset and %0d with no frame byte after them not checked against the bound",
+             bound_across_reset, bound_reads.size());
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d check failures", error_count);
     $finish;

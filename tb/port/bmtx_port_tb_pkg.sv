@@ -8,6 +8,8 @@ package bmtx_port_tb_pkg;
   localparam int MAX_FRAME = 9596;
   localparam int LATENCY_LIMIT = 8;
   localparam int LOOKAHEAD_LIMIT = 32;
+  localparam int READ_AHEAD_LIMIT = 3;
+  localparam int READ_AHEAD_CYCLES = 7;
   localparam int RATE_RESTART_CYCLES = 8;
   localparam bit [7:0] NO_END = 8'h3F;
   localparam bit [63:0] IDLE_WORD = 64'h0707070707070707;
