@@ -297,9 +297,11 @@ module bmtx_port_tb;
   longint frees = 0;
 
   // end-offset reads against the read rule, decided one cycle before the pins show them
-  function automatic void check_end_read();
+  function automatic bit [6:0] check_end_read();
     bit may_read;
     int n;
+    bit [6:0] next_look;
+    next_look = look;
     may_read = cycle >= 3 && !restart_m1 && rst_n_m2 && look != w_m2;
     if (end_ren) begin
       if (!may_read) begin
@@ -311,7 +313,7 @@ module bmtx_port_tb;
                          w_m2));
         n = 8 - int'(look[2:0]);
         if (int'(7'(w_m2 - look)) < n) n = int'(7'(w_m2 - look));
-        look = look + 7'(n);
+        next_look = look + 7'(n);
         end_reads++;
         end_entries += n;
       end
@@ -323,21 +325,20 @@ module bmtx_port_tb;
         free_cycles++;
     end
     if (restart_m1 || !rst_n_m2) begin
-      look = '0;
+      next_look = '0;
       cursor_low = '0;
     end
+    look = next_look;
+    return next_look;
   endfunction
 
-  // payload reads and freed entries
-  bit [6:0] read_entry = 0;
-
-  function automatic void check_payload(bit [6:0] w_now, bit [6:0] rd_now);
+  // payload reads and freed entries; the entry read is returned for the read order
+  function automatic bit [6:0] check_payload(bit [6:0] w_now, bit [6:0] rd_now);
     bit [6:0] entry;
     Entry e;
-    if (settle > 0) return;
+    entry = rd_m1 + 7'(6'(pay_raddr - rd_m1[5:0]));
+    if (settle > 0) return entry;
     if (pay_ren) begin
-      entry = rd_m1 + 7'(6'(pay_raddr - rd_m1[5:0]));
-      read_entry = entry;
       if (7'(entry - rd_m1) >= 7'(w_m1 - rd_m1)) begin
         fail($sformatf("payload read of entry %0d, which the fifo does not hold (freed up to %0d, written up to %0d)",
                        pay_raddr, rd_m1, w_m1));
@@ -357,6 +358,7 @@ module bmtx_port_tb;
     end
     if (7'(w_now - rd_now) > 7'(DEPTH))
       fail($sformatf("rd_gray at %0d is past the write pointer %0d", rd_now, w_now));
+    return entry;
   endfunction
 
   // payload reads against the entry bound of the beat seven cycles later
@@ -797,11 +799,9 @@ module bmtx_port_tb;
     if (restart || !rst_n) reset_cycle = cycle;
     if (restart || !rst_n || !rst_n_m1) read_resets++;
     if (pay_ren) hold_read_for_bound(restart || !rst_n || !rst_n_m1);
-    check_end_read();
-    check_payload(w_now, rd_now);
+    look_seen[cycle % 16] = check_end_read();
+    read_named[cycle % 16] = check_payload(w_now, rd_now);
     read_made[cycle % 16] = pay_ren && settle == 0;
-    read_named[cycle % 16] = read_entry;
-    look_seen[cycle % 16] = look;
     check_beat();
     check_register_port();
 

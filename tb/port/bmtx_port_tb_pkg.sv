@@ -23,7 +23,7 @@ package bmtx_port_tb_pkg;
 
   function automatic void fail(string message);
     error_count++;
-    if (error_count <= 30) $display("%0.3f ns: error: %s", $realtime, message);
+    if (error_count <= 30) $display("%0.3f ns: BENCH FAIL: %s", $realtime, message);
   endfunction
 
   // crc-32 of ieee 802.3, reflected
