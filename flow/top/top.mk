@@ -82,12 +82,13 @@ $(TOP_BUILD)/3_place.png: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/image.tcl $(TOP_F
 	$(PYTHON_EXE) $(TOP_FLOW)/image.py $(TOP_BUILD)/3_place.shapes $@
 
 # scan, clock tree, routing and final stages
-.PHONY: top-scan top-cts top-global-route top-route top-eco-route top-final top-final-image top-gds top-clock-report top-channels
+.PHONY: top-scan top-cts top-global-route top-route top-eco top-eco-route top-final top-final-image top-gds top-clock-report top-channels
 
 top-scan: $(TOP_BUILD)/4_1_scan.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-global-route: $(TOP_BUILD)/5_1_global_route.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
+top-eco: $(TOP_BUILD)/5_3_eco.odb
 top-eco-route: $(TOP_BUILD)/5_3_eco_route.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
@@ -161,11 +162,18 @@ define top_eco_check
 	done
 endef
 
-$(TOP_BUILD)/5_3_eco_route.hash: top-force | $(TOP_BUILD)/5_2_route.odb
-	$(call top_stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/eco_check.tcl $(TOP_SETUP) $(TOP_SDC))
+$(TOP_BUILD)/5_3_eco.hash: top-force | $(TOP_BUILD)/5_2_route.odb
+	$(call top_stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_check.tcl $(TOP_SETUP) $(TOP_SDC))
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco.hash
+	$(call top_eco_check,5_2_route)
+	$(call top_run,$(TOP_BUILD)/5_3_eco.log,$(TOP_ENV) openroad -no_init -exit $(TOP_FLOW)/eco.tcl)
+
+# the incremental route alone, without the timing data of the repair
+$(TOP_BUILD)/5_3_eco_route.hash: top-force | $(TOP_BUILD)/5_3_eco.odb
+	$(call top_stamp,$(TOP_BUILD)/5_3_eco.odb $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/eco_check.tcl $(TOP_SETUP) $(TOP_SDC))
 
 $(TOP_BUILD)/5_3_eco_route.odb: $(TOP_BUILD)/5_3_eco_route.hash
-	$(call top_eco_check,5_2_route)
 	$(call top_run,$(TOP_BUILD)/5_3_eco_route.log,$(TOP_ENV) openroad -no_init -exit $(TOP_FLOW)/eco_route.tcl)
 	$(call top_eco_check,5_3_eco_route)
 
