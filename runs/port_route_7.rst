@@ -61,7 +61,7 @@ Mutant 27, which run ``port_signoff_1`` proved equivalent, stayed
 undecided again, so 26 of 30 are caught with one proved equivalent. The
 survivors are 14, 19, 26 and 27, as in run ``port_relbench_1``; the new
 read-bound check catches none of them. The bench's 48 s were measured
-beside the top's detailed route (12 threads).
+beside the top's tree stage and global route (8 threads).
 
 Hand-off views
 --------------
