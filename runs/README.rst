@@ -507,3 +507,25 @@ and DRC is the detailed router's count at its last iteration.
      - 0 (19 extra iterations)
      - 7,726 at half of the second iteration (stopped)
      - 393,100 (die box)
+   * - port_route_7
+     - f4a7019 (build), sign-off on a0f870a
+     - bmtx_port
+     - rebuilt from the checkout on a new machine; SIGNOFF PASS (mutants 26 of 30), figures as port_route_6
+     - 45,886
+     - +8.6 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 0
+     - 0
+     - 11,769 (die box)
+   * - eco_split_1
+     - 9387288 (trial on the partition of port_route_7)
+     - bmtx_port
+     - routed ECO as a repair session and a route session; same layout as one session
+     - 45,886
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 11,769 (die box)
