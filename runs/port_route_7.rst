@@ -80,3 +80,16 @@ worktree of its own, wrote the partition's views and read each back:
 All nine Liberty sessions (400g, 200g and shift at slow, typical and
 fast) read back; the SPEF is one extraction for every corner, since the kit
 has one set of extraction rules.
+
+Scan shift
+----------
+
+``make port-scan-sim`` on the routed netlist of this build, 3 threads:
+
+::
+
+  chain 0: PASS, 1520 flops, not inverted, 4819 bits compared
+  chain 1: PASS, 1521 flops, inverted, 4818 bits compared
+  chain 2: PASS, 1521 flops, inverted, 4818 bits compared
+  chain 3: PASS, 1521 flops, inverted, 4818 bits compared
+  scan shift: PASS
