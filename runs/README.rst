@@ -2,7 +2,8 @@ Runs
 ====
 
 One row for each run that decided something; each has a record of the same
-name. WNS and TNS are setup at the slow corner (SS, 0.63 V, 100 C) in the
+name, except runs top_gr_6, top_gr_7 and top_gr_8, whose figures stand in
+this table alone. WNS and TNS are setup at the slow corner (SS, 0.63 V, 100 C) in the
 flow's 400g timing; hold is the worst hold slack at the fast corner with
 ideal clocks. Figures of the top rest on the partition abstract and the
 typical-only macro model, so they are estimates. For a routed run, WNS,
@@ -175,6 +176,17 @@ and DRC is the detailed router's count at its last iteration.
      - 
      - 
      - 1,250 after 25 iterations
+     - not run
+     - 
+   * - top_pcs_2
+     - 6009be1 (flow, trial steps by hand)
+     - bmtx
+     - PCS column and turn buffers for the short-arm buses; trials to global route (est.)
+     - 
+     - -152.3 at port 1, global route of trial 2 (SS alone)
+     - 
+     - not checked
+     - 42,026 before 4 extra iterations (trial 2)
      - not run
      - 
    * - top_eco_1
@@ -529,3 +541,14 @@ and DRC is the detailed router's count at its last iteration.
      - 
      - 0
      - 11,769 (die box)
+   * - top_route_5
+     - f4a7019 (flow of 18b7fc8)
+     - bmtx
+     - rebuilt from the checkout on a new machine, same tree stage and global route as top_route_4; detailed route without violation on 12 threads in 2 h 11 min; not yet finished or signed off (est.)
+     - 45,865 (tree stage)
+     - -22.4 (tree stage, SS alone)
+     - -4.08 (SS alone)
+     - +6.5 (tree stage, FF alone)
+     - 0 (19 extra iterations)
+     - 0
+     - 393,100 (die box)
