@@ -85,8 +85,12 @@ The first iteration gave the same 15,053 violations as in run
 there; the machine also ran continuous integration beside it for 20
 minutes. Wire length is 1,994,424 um with 486,574 vias.
 
-The final stage, the GDS merge and sign-off of this database are not part
-of this record; the session ended while the final stage ran.
+The final stage placed the fill and wrote ``6_final.odb`` 16 minutes after
+the route. ``runs/top_route_5.png`` was drawn from that database by
+``flow/top/image.tcl`` and ``flow/top/image.py``, the generator of ``make
+top-final-image``, run by hand. The extraction, the GDS merge and sign-off
+of this database are not part of this record, since the session ended while
+they ran.
 
 Why the detailed route is slower than in run ``top_route_3`` (36 minutes
 for its first iteration, 95 in all, on 8 threads) is not settled. The
