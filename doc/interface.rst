@@ -596,7 +596,9 @@ which are held stable by the ring side while ``reg_req`` is 1.
    * - ``reg_status``, ``reg_rdata``
      - 2, 16
      - out
-     - answer, held while ``reg_ack`` is 1
+     - answer, registered when ``reg_ack`` rises and held until the next
+       access is answered, also while ``rst_n`` is low, so they have no reset
+       value
    * - ``rate_sel``
      - 1
      - out

@@ -19,7 +19,8 @@ Units
    * - ``bmtx_port_rdctl``
      - word reads of the end-offset macro on the lookahead pointer into a
        skid buffer of four words, the nine skid entries from the cursor on,
-       the landed count and the next value of the issued count, payload read
+       the landed count, the ends of the reads at the pins and landing, the
+       next value of the issued count, payload read
        address register, free pointer and ``rd_gray``
    * - ``bmtx_port_sched``
      - frame machine, start word and deficit idle count, pad length,
@@ -215,7 +216,24 @@ there, and a read reaches the scheduler's view only four cycles after it is
 decided. When the gap rule puts the start word into the next beat, issued
 entries count in that idle beat as well, because the fourth entry can
 still be on its way from the end-offset macro there. A frame that is ready in
-the beat of the terminate therefore keeps its start word. It starts at the
+the beat of the terminate therefore keeps its start word.
+
+A start on issued entries also needs its fourth entry in the view two beats
+before the beat that first uses it. The beats after a start check only
+landed entries for an underrun, and an issued fourth entry does not say when
+the second lands. Entries written in consecutive cycles can be decided in one
+read, or in reads one cycle apart, so the second entry can land only a cycle
+before the fourth, after the beat that needs it. The fourth
+entry is first used in the third beat after the start when the head leaves
+bytes of the first entry for the next beat, in the second when the head
+reaches into the second entry, and in the fourth when the start word is the
+beat's last word and the frame begins at byte 0 of its entry. The
+scheduler therefore keeps, beside the landed and issued flags, flags of the
+entries that land in the next cycle and in the one after, from the ends of
+the reads at landing and at the pins. The two beats also cover an entry
+written after the fourth that the write pointer's synchronizer or a word
+boundary of the lookahead holds back by up to two cycles. A frame that is
+ready on landed entries meets the same condition. It starts at the
 earliest word that the gap rule allows, and the deficit idle count is then
 updated. A frame that is not ready at that word starts in word 0 of the first
 beat in which it is ready, and the count is cleared. A start is put off by one
@@ -303,10 +321,11 @@ registers and only selected at the end of the cycle. None of the following
 changes a planned beat.
 
 * The skid view is held in registers: the five end-offset entries from the
-  cursor on, and flags that tell how many entries past the cursor are present
-  and issued. They are loaded from candidates for every cursor step of 0 to
-  4 entries. The read control supplies the nine skid entries from the cursor
-  on, the landed count and the next issued count. The counts leave out
+  cursor on, and flags that tell how many entries past the cursor are
+  present, land in one or two cycles and are issued. They are loaded from
+  candidates for every cursor step of 0 to 4 entries. The read control
+  supplies the nine skid entries from the cursor on, the landed count, the
+  ends of the reads at landing and at the pins and the next issued count. The counts leave out
   restart, which the scheduler applies itself. ``end_rdata`` arrives 300 ps
   into the cycle and loads only the skid buffer, so a landing reaches the
   view one cycle later.

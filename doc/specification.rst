@@ -751,7 +751,7 @@ Crossings
      - 1.2 ns
    * - ``reg_status``, ``reg_rdata``
      - ``port_clk_N``, ``ring_clk``
-     - held while the acknowledge is 1
+     - held from the acknowledge to the next answer, through a port reset
      - 3.2 ns
    * - read side out of reset (FIFO reset bridge), port reset copy for the
        ring node

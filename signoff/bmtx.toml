@@ -93,7 +93,7 @@ reason = "the partition answers only the codes good and no register, which diffe
 scheme = "qualified"
 from = ["u_port*.reg_rdata", "u_port*.reg_status"]
 to = ["u_ring.answer_data", "u_ring.answer_status"]
-reason = "the answer is held by the partition while reg_ack is 1, and the ring loads it on the synchronized acknowledge"
+reason = "the partition registers the answer in the cycle in which reg_ack rises and changes it only when it answers the next request, which the ring sends after loading this one, so the answer is stable while the synchronized acknowledge is 1, also after a port reset has cleared reg_ack"
 
 [[crossing]]
 scheme = "other"

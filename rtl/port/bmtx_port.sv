@@ -37,6 +37,8 @@ module bmtx_port
   logic [5:0]   read_entry;
   logic [6:0]   skid_landed;
   logic [6:0]   skid_issued_next;
+  logic [6:0]   skid_landing;
+  logic [6:0]   skid_reading;
   logic [71:0]  skid_view;
   logic         capture_valid;
   logic [1:0]   capture_slot;
@@ -88,6 +90,8 @@ module bmtx_port
     .read_entry    (read_entry),
     .skid_landed      (skid_landed),
     .skid_issued_next (skid_issued_next),
+    .skid_landing     (skid_landing),
+    .skid_reading     (skid_reading),
     .skid_view        (skid_view),
     .capture_valid (capture_valid),
     .capture_slot  (capture_slot)
@@ -102,6 +106,8 @@ module bmtx_port
     .rate_busy    (rate_busy),
     .skid_landed      (skid_landed),
     .skid_issued_next (skid_issued_next),
+    .skid_landing     (skid_landing),
+    .skid_reading     (skid_reading),
     .skid_view        (skid_view),
     .cursor       (cursor),
     .read_request (read_request),

@@ -14,6 +14,8 @@ module bmtx_port_rdctl (
   input  logic [5:0]  read_entry,
   output logic [6:0]  skid_landed,
   output logic [6:0]  skid_issued_next,
+  output logic [6:0]  skid_landing,
+  output logic [6:0]  skid_reading,
   output logic [71:0] skid_view,
   output logic        capture_valid,
   output logic [1:0]  capture_slot
@@ -80,6 +82,8 @@ module bmtx_port_rdctl (
   // pins, and one cycle later the end of the read that lands.
   assign end_raddr = lookahead_last[5:3];
   assign skid_landed = landed;
+  assign skid_landing = lookahead_last;
+  assign skid_reading = lookahead;
 
   always_ff @(posedge clk) begin
     if (!reset_n || restart) begin

@@ -76,29 +76,37 @@ module bmtx_port_regs #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_ack <= 1'b0;
-      reg_status <= STATUS_GOOD;
-      reg_rdata <= 16'd0;
       rate_want <= 1'b0;
       snapshot <= 64'd0;
     end else if (loaded) begin
       reg_ack <= 1'b1;
-      reg_status <= (hit_rate | hit_stat) ? STATUS_GOOD : STATUS_NO_REGISTER;
-      reg_rdata <= 16'd0;
       if (hit_rate & access_write) begin
         rate_want <= access_rate;
       end
+      if (hit_stat & !access_write & (stat_word == 2'd0)) begin
+        snapshot <= stat_value;
+      end
+    end else if (!reg_req) begin
+      reg_ack <= 1'b0;
+    end
+  end
+
+  // The ring node can still take an answer up to two ring_clk cycles after a
+  // port reset has cleared reg_ack, so status and data have no reset and
+  // change only when the next access is answered.
+  always_ff @(posedge clk) begin
+    if (rst_n && loaded) begin
+      reg_status <= (hit_rate | hit_stat) ? STATUS_GOOD : STATUS_NO_REGISTER;
+      reg_rdata <= 16'd0;
       if (hit_rate & !access_write) begin
         reg_rdata <= {13'd0, rate_busy, rate_applied, rate_want};
       end
       if (hit_stat & !access_write & (stat_word == 2'd0)) begin
-        snapshot <= stat_value;
         reg_rdata <= stat_value[15:0];
       end
       if (hit_stat & !access_write & (stat_word != 2'd0)) begin
         reg_rdata <= snapshot[16*stat_word +: 16];
       end
-    end else if (!reg_req) begin
-      reg_ack <= 1'b0;
     end
   end
 

@@ -9,6 +9,8 @@ module bmtx_port_sched
   output logic        rate_busy,
   input  logic [6:0]  skid_landed,
   input  logic [6:0]  skid_issued_next,
+  input  logic [6:0]  skid_landing,
+  input  logic [6:0]  skid_reading,
   input  logic [71:0] skid_view,
   output logic [6:0]  cursor,
   output logic        read_request,
@@ -64,10 +66,12 @@ module bmtx_port_sched
   logic [2:0]  deficit;
   logic        discard;
 
-  // skid entries from the cursor on, and which of them have landed or been
-  // passed by the lookahead
+  // skid entries from the cursor on, and which of them have landed, land in
+  // the next cycle or the one after, or have been passed by the lookahead
   logic [7:0]  info [5];
   logic [5:0]  present;
+  logic [5:0]  landing;
+  logic [5:0]  reading;
   logic [5:0]  issued;
 
   // window slots of the entries from the cursor on
@@ -85,6 +89,7 @@ module bmtx_port_sched
   logic [4:0]  view_first_end;
   logic [4:0]  view_ready_present;
   logic [4:0]  view_ready_issued;
+  logic [4:0]  view_in_time [5];
   take_t       view_head [5][4];
   logic [3:0]  held;
 
@@ -235,12 +240,16 @@ module bmtx_port_sched
   plan_t       plan_next;
   logic [6:0]  step_entry [2];
   logic [5:0]  step_present [2];
+  logic [5:0]  step_landing [2];
+  logic [5:0]  step_reading [2];
   logic [5:0]  step_issued [2];
   logic [3:0]  step_loaded [3];
   logic [3:0]  step_fresh [3];
   logic [3:0]  step_fresh_next_beat [3];
   logic [7:0]  step_info [2][5];
   logic [6:0]  done_ahead [5];
+  logic [6:0]  landing_ahead [5];
+  logic [6:0]  reading_ahead [5];
   logic [6:0]  issued_ahead [5];
 
   function automatic logic [2:0] count4(input logic [3:0] bits);
@@ -339,6 +348,21 @@ module bmtx_port_sched
                               || (present[view_relative[a]+1] && has_end(info[view_relative[a]+1][5:0]))
                               || (present[view_relative[a]+2] && has_end(info[view_relative[a]+2][5:0]));
       view_ready_issued[a] = issued[view_relative[a]+3];
+      // A start on issued entries needs its fourth entry in the view two beats
+      // before the beat that first needs it. Entries read in one word land
+      // together, so an earlier entry can still be on its way when the fourth
+      // is issued, and the entries written after it may come a cycle apart.
+      for (int w = 0; w < 5; w++) begin
+        logic [6:0] head_end;
+        head_end = {1'b0, view_byte[a]} + 7'(32 - 8 * w);
+        if (head_end > 7'd40) begin
+          view_in_time[a][w] = present[view_relative[a]+3];
+        end else if (head_end != 7'd0) begin
+          view_in_time[a][w] = landing[view_relative[a]+3];
+        end else begin
+          view_in_time[a][w] = reading[view_relative[a]+3];
+        end
+      end
       for (int w = 0; w < 4; w++) begin
         view_head[a][w] = take_bytes(info[view_relative[a]][5:0], info[view_relative[a]+1][5:0], present[view_relative[a]],
                                      present[view_relative[a]+1], view_byte[a], 6'(32 - 8 * w));
@@ -458,8 +482,8 @@ module bmtx_port_sched
     for (int c = 0; c < 4; c++) begin
       logic [4:0] place_fits;
       logic [4:0] place_go;
-      logic       ready;
-      ready = 1'b0;
+      logic [4:0] ready;
+      ready = '0;
       place_fits = '0;
       place_go = '0;
       beat_relative[c] = '0;
@@ -467,7 +491,7 @@ module bmtx_port_sched
       beat_first_end[c] = 1'b0;
       for (int a = 0; a < 5; a++) begin
         if (beat_place[c][a]) begin
-          ready = ready | view_ready_present[a] | (beat_here[c] & view_ready_issued[a]);
+          ready = ready | {5{view_ready_present[a]}} | ({5{beat_here[c] & view_ready_issued[a]}} & view_in_time[a]);
           place_fits = place_fits | start_fits[a];
           place_go = place_go | (start_fits[a] & start_feasible[a]);
           beat_relative[c] = beat_relative[c] | view_relative[a];
@@ -475,8 +499,8 @@ module bmtx_port_sched
           beat_first_end[c] = beat_first_end[c] | view_first_end[a];
         end
       end
-      place_fits = ready ? place_fits : 5'd0;
-      place_go = ready ? place_go : 5'd0;
+      place_fits = place_fits & ready;
+      place_go = place_go & ready;
       case (c)
         BEAT_END_FIRST: begin
           beat_fits[c] = padded0 ? start_at(reach_pad, gap_pad.here, place_fits) : start_at(reach_end0, gap_end0.here, place_fits);
@@ -908,6 +932,8 @@ module bmtx_port_sched
   always_comb begin
     for (int d = 0; d < 5; d++) begin
       done_ahead[d] = skid_landed - cursor_entry - 7'(d);
+      landing_ahead[d] = skid_landing - cursor_entry - 7'(d);
+      reading_ahead[d] = skid_reading - cursor_entry - 7'(d);
       issued_ahead[d] = skid_issued_next - cursor_entry - 7'(d);
     end
     for (int v = 0; v < 2; v++) begin
@@ -915,6 +941,8 @@ module bmtx_port_sched
       step = (v == 1) ? start_step : quiet_advance;
       step_entry[v] = '0;
       step_present[v] = '0;
+      step_landing[v] = '0;
+      step_reading[v] = '0;
       step_issued[v] = '0;
       for (int k = 0; k < 5; k++) begin
         step_info[v][k] = '0;
@@ -926,6 +954,8 @@ module bmtx_port_sched
             step_present[v][k] = step_present[v][k] | (done_ahead[d] > 7'(k));
           end
           for (int k = 0; k < 6; k++) begin
+            step_landing[v][k] = step_landing[v][k] | (landing_ahead[d] > 7'(k));
+            step_reading[v][k] = step_reading[v][k] | (reading_ahead[d] > 7'(k));
             step_issued[v][k] = step_issued[v][k] | (issued_ahead[d] > 7'(k));
           end
           for (int k = 0; k < 5; k++) begin
@@ -956,6 +986,8 @@ module bmtx_port_sched
     if (clear) begin
       cursor_entry <= '0;
       present <= '0;
+      landing <= '0;
+      reading <= '0;
       issued <= '0;
       for (int k = 0; k < 5; k++) begin
         info[k] <= skid_view[8*k +: 8];
@@ -963,6 +995,8 @@ module bmtx_port_sched
     end else if (start) begin
       cursor_entry <= step_entry[1];
       present <= step_present[1];
+      landing <= step_landing[1];
+      reading <= step_reading[1];
       issued <= step_issued[1];
       for (int k = 0; k < 5; k++) begin
         info[k] <= step_info[1][k];
@@ -970,6 +1004,8 @@ module bmtx_port_sched
     end else begin
       cursor_entry <= step_entry[0];
       present <= step_present[0];
+      landing <= step_landing[0];
+      reading <= step_reading[0];
       issued <= step_issued[0];
       for (int k = 0; k < 5; k++) begin
         info[k] <= step_info[0][k];
