@@ -258,19 +258,26 @@ of its entries are, counting the first. A fabric that writes the remaining
 entries of a frame in consecutive ``core_clk`` cycles after the first cannot
 let the FIFO run empty, because ``core_clk`` is not slower than the port
 clock. An entry counts for the threshold at most 20 port clock cycles after
-the ``core_clk`` cycle that wrote it. A frame whose fourth or end entry was
-written that long before its earliest start must therefore start there. Once
-an entry counts, it keeps counting. A frame that is ready in the beat that
-holds the previous terminate therefore starts at its earliest word, also when
-that word lies in the next beat.
+the ``core_clk`` cycle that wrote it, and once it counts, it keeps counting.
+A frame that is ready in the beat that holds the previous terminate therefore
+starts at its earliest word, also when that word lies in the next beat. A
+beat reaches ``pcs_data_N`` 8 cycles after the cycle in which it is planned,
+so a frame whose fourth or end entry was written at least 28 ``port_clk_N``
+cycles before the cycle in which its earliest start word would reach
+``pcs_data_N`` starts at that word. Runs of ready frames whose FIFO entries
+outnumber their beats are the exception, because one payload read a cycle
+cannot keep up with them, and they start late, as Bourke-MTX design review
+(DR16) lists as open.
 
 An underrun is the FIFO empty when the next bytes of a frame in progress are
 due. The port then ends the frame. The first word that the bytes at hand do
 not fill completely carries eight error characters instead, and the word
 after it begins with the terminate. Bytes of that partly filled word are
-dropped. The rest of the frame is read and discarded up to its end entry, and
-the frame is counted as an underrun abort. The next frame starts after its
-gap as usual.
+dropped. The rest of the frame is discarded up to its end entry, and the
+frame is counted as an underrun abort. The discard frees one written entry
+a ``port_clk_N`` cycle. The next frame starts after its gap once the discard
+has reached the aborted frame's end entry, and its entries count for the
+threshold from then.
 
 Latency
 ~~~~~~~
@@ -737,7 +744,8 @@ an underrun frame and the age of each read). There, within these rules and
 the bound of the Latency section, the order of the reads and how often an
 entry is read are free.
 
-An entry is freed by its last payload read, and ``rd_gray`` passes an entry
+An entry is freed by its last payload read, or by the discard of an underrun
+frame, which frees entries without reading them. ``rd_gray`` passes an entry
 only after all reads of it. ``rd_gray`` moves by at most one entry a cycle,
 because it crosses to ``core_clk`` in Gray code and the crossing relies on one
 bit changing at a time, as Bourke-MTX specification (Crossings) derives.

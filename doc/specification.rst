@@ -659,10 +659,11 @@ entries. The credit logic counts the entries freed since the last cycle and
 sends one credit on ``fab_credit_N`` in each ``core_clk`` cycle while credits
 are owed. It owes 64 after reset, the full depth of the FIFO.
 
-An entry is freed by its last payload read. An entry that holds the end of
-one frame and the first byte of the next is read again before the beat that
-places that byte, and it is freed only then. The partition therefore does not
-hold payload bytes across the gap and padding between two frames.
+An entry is freed by its last payload read, or unread by the discard of an
+underrun frame. An entry that holds the end of one frame and the first byte
+of the next is read again before the beat that places that byte, and it is
+freed only then. The partition therefore does not hold payload bytes across
+the gap and padding between two frames.
 
 End-offset words
 ~~~~~~~~~~~~~~~~
