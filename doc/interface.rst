@@ -158,7 +158,7 @@ previous frame. ``fab_end_N`` describes the entry:
    * - 7
      - 1 when the bytes after the end are empty and the next frame starts at
        byte 0 of the next entry, 0 when the next frame starts at the byte
-       after the end
+       after the end (ignored when bits 5 to 0 are 63)
 
 An entry holds at most one end. A frame that would end in the entry where
 the previous frame ended starts at byte 0 of the next entry instead, and the
@@ -172,8 +172,9 @@ takes any byte after an end without bit 7 as the start of a frame.
 ``fab_ready_N`` is 0 while the FIFO of port N or the logic behind it is in
 reset (``core_rst_n``, ``port_rst_n_N``). While it is 0, an offered entry is
 ignored and the fabric clears its credit count for port N. When it rises,
-the FIFO is empty and 64 credits follow, one per cycle. The first entry
-written after that starts a frame.
+the FIFO is empty and 64 credits follow, one per cycle, the first in the
+cycle after ``fab_ready_N`` rises. The first entry written after that starts
+a frame.
 
 PCS interface
 -------------
@@ -509,7 +510,9 @@ least 48 ns.
 ``fab_ready_N`` falls within 8 ``core_clk`` cycles of a pin that clears FIFO N
 falling, and an entry written in those cycles may be lost. After
 ``core_rst_n`` falls, the PCS bus of every port carries idles within 30 ns,
-after the abort of a frame in progress.
+after the abort of a frame in progress. A frame may still start until the
+reset reaches the partition as ``restart``, and it then ends as a reset abort
+unless its terminate is in that beat.
 
 ``ring_rst_n`` acts on the words that the ring node originates from the
 fourth ``ring_clk`` edge after the pin falls at the latest. A response already begun
@@ -557,11 +560,12 @@ which are held stable by the ring side while ``reg_req`` is 1.
    * - ``rst_n``
      - 1
      - in
-     - port reset, synchronized, active low
+     - port reset, synchronized, active low, low for at least 36 cycles
    * - ``restart``
      - 1
      - in
-     - read side of the FIFO in reset (frame restart)
+     - read side of the FIFO in reset (frame restart), high for at least 12
+       cycles
    * - ``end_ren``, ``end_raddr``
      - 1, 3
      - out
@@ -569,7 +573,8 @@ which are held stable by the ring side while ``reg_req`` is 1.
    * - ``end_rdata``
      - 64
      - in
-     - the word read, from the edge that samples the read. Byte j (bits
+     - the word read, from the edge that samples the read. It is sampled
+       once, at the next edge, and need not hold longer. Byte j (bits
        8j+7 to 8j) is the ``fab_end`` of entry 8 x ``end_raddr`` + j
    * - ``pay_ren``, ``pay_raddr``
      - 1, 6
@@ -578,7 +583,8 @@ which are held stable by the ring side while ``reg_req`` is 1.
    * - ``pay_rdata``
      - 320
      - in
-     - entry bytes, one cycle after the read
+     - entry bytes, from the edge that samples the read. They are sampled
+       once, at the next edge, and need not hold longer
    * - ``wr_gray``
      - 7
      - in
@@ -587,11 +593,14 @@ which are held stable by the ring side while ``reg_req`` is 1.
      - 7
      - out
      - read pointer of freed entries, Gray code, registered, at most one entry
-       further each cycle
+       further each cycle. 0 from the cycle after ``restart`` is first high,
+       or the second cycle after ``rst_n`` is first low
    * - ``reg_req``
      - 1
      - in
-     - register request, synchronized (four-phase)
+     - register request, synchronized (four-phase). The ring side lowers
+       ``reg_req`` while ``rst_n`` is low, and ``reg_req`` is 0 when ``rst_n``
+       rises
    * - ``reg_write``, ``reg_addr``, ``reg_wdata``
      - 1, 12, 16
      - in
@@ -611,11 +620,21 @@ which are held stable by the ring side while ``reg_req`` is 1.
    * - ``pcs_data``, ``pcs_ctl``
      - 320, 40
      - out
-     - beat to the PCS, registered
+     - beat to the PCS, registered. Idles from the cycle after the first
+       edge that samples ``rst_n`` low
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 1, 4, 4
      - in, in, out
      - scan chains of the partition
+
+A reset of 48 ns at the pins gives the shortest pulses of ``restart`` and
+``rst_n`` when the longest pause of ``port_clk`` falls inside it. For a core
+reset that is the 27.2 ns of a change to 200G, which leaves 13 cycles of
+1.6 ns, and for a port reset, which forces lineA, the 18.4 ns of a change
+back to 400G, which leaves 37 cycles of 0.8 ns. With one cycle less for a
+late synchronizer capture, the top holds ``restart`` high for at least 12
+cycles and ``rst_n`` low for at least 36, and the rules of this section hold
+for such pulses.
 
 End-offset reads
 ~~~~~~~~~~~~~~~~
