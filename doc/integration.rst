@@ -193,8 +193,8 @@ No two clocks need a phase relation. The port clock mux of port N passes
 whole phases of the line clocks, so ``port_clk_N`` keeps the 400 ps minimum
 phase only when the line clocks have a 50% duty cycle. The mux changes
 source only while both line clocks of the port run, so both must run
-whenever ``port_rst_n_N`` is asserted or a rate change is pending. A port
-whose lineB clock is stopped must stay at 400G. The clocks must keep
+whenever ``port_rst_n_N`` is asserted or a rate change is pending. Either
+line clock may stop while the port runs on the other. The clocks must keep
 running through every reset, since the registers inside have synchronous
 resets.
 

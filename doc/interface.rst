@@ -317,10 +317,18 @@ requests a rate in register RATE. When the request differs from the applied
 rate, the port finishes the frame in progress, starts no new one and empties
 its pipeline to the PCS. It then changes the applied rate, and the clock mux
 of the port switches without a high or low phase of ``port_clk_N`` shorter
-than 400 ps. While it switches, ``port_clk_N`` and
+than 400 ps. At the partition boundary ``rate_sel`` takes the requested rate
+11 ``port_clk_N`` cycles after ``reg_ack`` rises for the RATE write, or 3
+cycles after the terminate beat of the frame in progress is loaded into
+``pcs_data`` when that is later. While the mux switches, ``port_clk_N`` and
 ``pcs_clk_N`` stay low for at most 40 ns, and the PCS bus carries idles
-before and after the pause. The port starts frames again 8 port clock cycles
-after the change. A ring reset does not change any rate.
+before and after the pause. No frame is planned for 8 ``port_clk_N`` cycles
+after ``rate_sel`` changes, so at the partition pins the first start word
+comes 16 or more cycles after the change. The old clock passes at most four
+rising edges after the change (Bourke-MTX specification, Clock structure), so
+at the pins of the block the first start word comes with the 12th rising
+edge of ``pcs_clk_N`` after the pause or later. A ring reset does not change
+any rate.
 
 Register ring
 -------------
@@ -429,11 +437,20 @@ or 3 of any counter returns that copy.
 
 An access to a port in reset (``port_rst_n_N`` low, or the frame machine
 still in reset after it) is answered by the ring node with status 1 and
-data 0 within 8 ``ring_clk`` cycles. RESET bit N reads 1 over the same
+data 0 within 8 ``ring_clk`` cycles of the last word of the request, at any
+of its addresses, unused ones included. RESET bit N reads 1 over the same
 time, and an access made once it reads 0 is served by the port. A core reset
 leaves the port registers in service. An access to an unused address returns
 status 2 and data 0. A write to a read-only register is ignored with status
 0. The data word of a write response is 0.
+
+An access to a port that is not in reset is answered within 18 ``ring_clk``
+cycles of the last word of the request. The ring node raises its request 3
+cycles after that word and sends the response 2 cycles after it sees the
+acknowledge. The 13 cycles between are the crossing at 200G, in which 9
+``port_clk_N`` cycles of 1.6 ns and the longest pause of a rate change
+(27.2 ns) come to 10.4 cycles and the acknowledge's two synchronizer stages
+follow, with a late capture counted on each side.
 
 A request is served when ``ring_rst_n`` is high at the ``ring_clk`` edge
 that samples its header, so the master need leave no idle cycle after the
@@ -481,8 +498,11 @@ When requests meet
 
    * - case
      - outcome
-   * - read of STAT word 0 in the cycle in which the counter counts
-     - the copy holds the value before the count
+   * - read of STAT word 0 near a count
+     - A frame counts at the edge that loads its terminate beat into
+       ``pcs_data``. A read of STAT word 0 whose ``reg_req`` the partition
+       first samples high at that edge or the next copies the value before
+       the count, and one sampled later the value after it
    * - RATE written during a frame
      - the change waits for the end of the frame in progress
    * - RATE written again while a change is pending
