@@ -318,10 +318,16 @@ Fabric credits
 The fabric keeps one credit count a port, writes an entry only while it
 holds a credit and clears the count while ``fab_ready_N`` is 0, as
 Bourke-MTX interface (Fabric interface) gives. The FIFO holds 64 entries.
-The block's part of the credit loop, from an entry at ``fab_valid_N`` to
-its credit at ``fab_credit_N`` when the FIFO is empty, is about 20 to 25
-``core_clk`` cycles (est.), the longer for ports 0 to 2. The fabric's part
-must stay under about 39 cycles (est.) for a port to run at full rate.
+The block's part of the credit loop, from an entry at ``fab_valid_N`` of an
+idle port to its credit at ``fab_credit_N``, is 26 ``core_clk`` cycles on
+ports 0 to 2 and 22 on ports 3 to 7 at 400G, and 11 or 12 cycles more at
+200G. The fabric's part, from a credit at ``fab_credit_N`` to the entry that
+uses it at ``fab_valid_N``, may be at most 36 cycles on ports 0 to 2 and 40
+on ports 3 to 7 for a port to keep full rate at 400G, which a simulation of
+the RTL of commit 79da1eb shows with a fabric that writes as fast as its
+credits allow. A longer loop starves the port. From three cycles longer,
+frames end as underruns, because a started frame whose remaining entries
+the fabric cannot write in consecutive cycles ends as an underrun.
 
 Test
 ----
@@ -410,9 +416,9 @@ Estimates
 
 Every timing figure of the top rests on the partition's abstract and on the
 typical-only model of the FIFO macro, which is used at every corner with a
-10% derate. The top's Liberty views, the PCS figures above, the credit
-loop and the power figure are therefore estimates. The partition's own
-views and figures are not.
+10% derate. The top's Liberty views, the PCS figures above and the power
+figure are therefore estimates. The partition's own views and figures are
+not.
 
 Open items
 ----------
