@@ -158,7 +158,7 @@ previous frame. ``fab_end_N`` describes the entry:
    * - 7
      - 1 when the bytes after the end are empty and the next frame starts at
        byte 0 of the next entry, 0 when the next frame starts at the byte
-       after the end
+       after the end (ignored when bits 5 to 0 are 63)
 
 An entry holds at most one end. A frame that would end in the entry where
 the previous frame ended starts at byte 0 of the next entry instead, and the
@@ -172,8 +172,9 @@ takes any byte after an end without bit 7 as the start of a frame.
 ``fab_ready_N`` is 0 while the FIFO of port N or the logic behind it is in
 reset (``core_rst_n``, ``port_rst_n_N``). While it is 0, an offered entry is
 ignored and the fabric clears its credit count for port N. When it rises,
-the FIFO is empty and 64 credits follow, one per cycle. The first entry
-written after that starts a frame.
+the FIFO is empty and 64 credits follow, one per cycle, the first in the
+cycle after ``fab_ready_N`` rises. The first entry written after that starts
+a frame.
 
 PCS interface
 -------------
@@ -258,19 +259,26 @@ of its entries are, counting the first. A fabric that writes the remaining
 entries of a frame in consecutive ``core_clk`` cycles after the first cannot
 let the FIFO run empty, because ``core_clk`` is not slower than the port
 clock. An entry counts for the threshold at most 20 port clock cycles after
-the ``core_clk`` cycle that wrote it. A frame whose fourth or end entry was
-written that long before its earliest start must therefore start there. Once
-an entry counts, it keeps counting. A frame that is ready in the beat that
-holds the previous terminate therefore starts at its earliest word, also when
-that word lies in the next beat.
+the ``core_clk`` cycle that wrote it, and once it counts, it keeps counting.
+A frame that is ready in the beat that holds the previous terminate therefore
+starts at its earliest word, also when that word lies in the next beat. A
+beat reaches ``pcs_data_N`` 8 cycles after the cycle in which it is planned,
+so a frame whose fourth or end entry was written at least 28 ``port_clk_N``
+cycles before the cycle in which its earliest start word would reach
+``pcs_data_N`` starts at that word. Runs of ready frames whose FIFO entries
+outnumber their beats are the exception, because one payload read a cycle
+cannot keep up with them, and they start late, as Bourke-MTX design review
+(DR16) lists as open.
 
 An underrun is the FIFO empty when the next bytes of a frame in progress are
 due. The port then ends the frame. The first word that the bytes at hand do
 not fill completely carries eight error characters instead, and the word
 after it begins with the terminate. Bytes of that partly filled word are
-dropped. The rest of the frame is read and discarded up to its end entry, and
-the frame is counted as an underrun abort. The next frame starts after its
-gap as usual.
+dropped. The rest of the frame is discarded up to its end entry, and the
+frame is counted as an underrun abort. The discard frees one written entry
+a ``port_clk_N`` cycle. The next frame starts after its gap once the discard
+has reached the aborted frame's end entry, and its entries count for the
+threshold from then.
 
 Latency
 ~~~~~~~
@@ -309,10 +317,18 @@ requests a rate in register RATE. When the request differs from the applied
 rate, the port finishes the frame in progress, starts no new one and empties
 its pipeline to the PCS. It then changes the applied rate, and the clock mux
 of the port switches without a high or low phase of ``port_clk_N`` shorter
-than 400 ps. While it switches, ``port_clk_N`` and
+than 400 ps. At the partition boundary ``rate_sel`` takes the requested rate
+11 ``port_clk_N`` cycles after ``reg_ack`` rises for the RATE write, or 3
+cycles after the terminate beat of the frame in progress is loaded into
+``pcs_data`` when that is later. While the mux switches, ``port_clk_N`` and
 ``pcs_clk_N`` stay low for at most 40 ns, and the PCS bus carries idles
-before and after the pause. The port starts frames again 8 port clock cycles
-after the change. A ring reset does not change any rate.
+before and after the pause. No frame is planned for 8 ``port_clk_N`` cycles
+after ``rate_sel`` changes, so at the partition pins the first start word
+comes 16 or more cycles after the change. The old clock passes at most four
+rising edges after the change (Bourke-MTX specification, Clock structure), so
+at the pins of the block the first start word comes with the 12th rising
+edge of ``pcs_clk_N`` after the pause or later. A ring reset does not change
+any rate.
 
 Register ring
 -------------
@@ -421,11 +437,20 @@ or 3 of any counter returns that copy.
 
 An access to a port in reset (``port_rst_n_N`` low, or the frame machine
 still in reset after it) is answered by the ring node with status 1 and
-data 0 within 8 ``ring_clk`` cycles. RESET bit N reads 1 over the same
+data 0 within 8 ``ring_clk`` cycles of the last word of the request, at any
+of its addresses, unused ones included. RESET bit N reads 1 over the same
 time, and an access made once it reads 0 is served by the port. A core reset
 leaves the port registers in service. An access to an unused address returns
 status 2 and data 0. A write to a read-only register is ignored with status
 0. The data word of a write response is 0.
+
+An access to a port that is not in reset is answered within 18 ``ring_clk``
+cycles of the last word of the request. The ring node raises its request 3
+cycles after that word and sends the response 2 cycles after it sees the
+acknowledge. The 13 cycles between are the crossing at 200G, in which 9
+``port_clk_N`` cycles of 1.6 ns and the longest pause of a rate change
+(27.2 ns) come to 10.4 cycles and the acknowledge's two synchronizer stages
+follow, with a late capture counted on each side.
 
 A request is served when ``ring_rst_n`` is high at the ``ring_clk`` edge
 that samples its header, so the master need leave no idle cycle after the
@@ -473,8 +498,11 @@ When requests meet
 
    * - case
      - outcome
-   * - read of STAT word 0 in the cycle in which the counter counts
-     - the copy holds the value before the count
+   * - read of STAT word 0 near a count
+     - A frame counts at the edge that loads its terminate beat into
+       ``pcs_data``. A read of STAT word 0 whose ``reg_req`` the partition
+       first samples high at that edge or the next copies the value before
+       the count, and one sampled later the value after it
    * - RATE written during a frame
      - the change waits for the end of the frame in progress
    * - RATE written again while a change is pending
@@ -502,7 +530,9 @@ least 48 ns.
 ``fab_ready_N`` falls within 8 ``core_clk`` cycles of a pin that clears FIFO N
 falling, and an entry written in those cycles may be lost. After
 ``core_rst_n`` falls, the PCS bus of every port carries idles within 30 ns,
-after the abort of a frame in progress.
+after the abort of a frame in progress. A frame may still start until the
+reset reaches the partition as ``restart``, and it then ends as a reset abort
+unless its terminate is in that beat.
 
 ``ring_rst_n`` acts on the words that the ring node originates from the
 fourth ``ring_clk`` edge after the pin falls at the latest. A response already begun
@@ -550,11 +580,12 @@ which are held stable by the ring side while ``reg_req`` is 1.
    * - ``rst_n``
      - 1
      - in
-     - port reset, synchronized, active low
+     - port reset, synchronized, active low, low for at least 36 cycles
    * - ``restart``
      - 1
      - in
-     - read side of the FIFO in reset (frame restart)
+     - read side of the FIFO in reset (frame restart), high for at least 12
+       cycles
    * - ``end_ren``, ``end_raddr``
      - 1, 3
      - out
@@ -562,7 +593,8 @@ which are held stable by the ring side while ``reg_req`` is 1.
    * - ``end_rdata``
      - 64
      - in
-     - the word read, from the edge that samples the read. Byte j (bits
+     - the word read, from the edge that samples the read. It is sampled
+       once, at the next edge, and need not hold longer. Byte j (bits
        8j+7 to 8j) is the ``fab_end`` of entry 8 x ``end_raddr`` + j
    * - ``pay_ren``, ``pay_raddr``
      - 1, 6
@@ -571,7 +603,8 @@ which are held stable by the ring side while ``reg_req`` is 1.
    * - ``pay_rdata``
      - 320
      - in
-     - entry bytes, one cycle after the read
+     - entry bytes, from the edge that samples the read. They are sampled
+       once, at the next edge, and need not hold longer
    * - ``wr_gray``
      - 7
      - in
@@ -580,11 +613,14 @@ which are held stable by the ring side while ``reg_req`` is 1.
      - 7
      - out
      - read pointer of freed entries, Gray code, registered, at most one entry
-       further each cycle
+       further each cycle. 0 from the cycle after ``restart`` is first high,
+       or the second cycle after ``rst_n`` is first low
    * - ``reg_req``
      - 1
      - in
-     - register request, synchronized (four-phase)
+     - register request, synchronized (four-phase). The ring side lowers
+       ``reg_req`` while ``rst_n`` is low, and ``reg_req`` is 0 when ``rst_n``
+       rises
    * - ``reg_write``, ``reg_addr``, ``reg_wdata``
      - 1, 12, 16
      - in
@@ -606,11 +642,21 @@ which are held stable by the ring side while ``reg_req`` is 1.
    * - ``pcs_data``, ``pcs_ctl``
      - 320, 40
      - out
-     - beat to the PCS, registered
+     - beat to the PCS, registered. Idles from the cycle after the first
+       edge that samples ``rst_n`` low
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 1, 4, 4
      - in, in, out
      - scan chains of the partition
+
+A reset of 48 ns at the pins gives the shortest pulses of ``restart`` and
+``rst_n`` when the longest pause of ``port_clk`` falls inside it. For a core
+reset that is the 27.2 ns of a change to 200G, which leaves 13 cycles of
+1.6 ns, and for a port reset, which forces lineA, the 18.4 ns of a change
+back to 400G, which leaves 37 cycles of 0.8 ns. With one cycle less for a
+late synchronizer capture, the top holds ``restart`` high for at least 12
+cycles and ``rst_n`` low for at least 36, and the rules of this section hold
+for such pulses.
 
 End-offset reads
 ~~~~~~~~~~~~~~~~
@@ -739,7 +785,8 @@ an underrun frame and the age of each read). There, within these rules and
 the bound of the Latency section, the order of the reads and how often an
 entry is read are free.
 
-An entry is freed by its last payload read, and ``rd_gray`` passes an entry
+An entry is freed by its last payload read, or by the discard of an underrun
+frame, which frees entries without reading them. ``rd_gray`` passes an entry
 only after all reads of it. ``rd_gray`` moves by at most one entry a cycle,
 because it crosses to ``core_clk`` in Gray code and the crossing relies on one
 bit changing at a time, as Bourke-MTX specification (Crossings) derives.
