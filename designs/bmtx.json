@@ -192,7 +192,7 @@
    "+test=rateswitch +seed=3",
    "+test=cases +then=end_beat:1,end_beat200:2",
    "+test=short +seed=5",
-   "+test=underrun +seed=6",
+   "+test=underrun +seed=6 +then=burst:6",
    "+test=resets +seed=7",
    "+test=minreset +seed=8",
    "+test=ring +seed=9",

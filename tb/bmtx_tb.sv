@@ -1635,6 +1635,79 @@ module bmtx_tb;
     end
   endtask
 
+  // frames written back to back
+
+  // the pause after a frame's first entry is swept, so that its other entries, written in consecutive cycles,
+  // reach the port around the terminate before it
+  task automatic burst_frames(int n, bit known, int pause);
+    Frame f;
+    int lengths [$];
+    if (known) begin
+      lengths = '{1, 1, 60, 73};
+    end else begin
+      case (env[n].rng.range(0, 2))
+        0: lengths.push_back(env[n].rng.range(1, 8));
+        1: lengths.push_back(env[n].rng.range(9, 80));
+        default: lengths.push_back(env[n].rng.range(81, 200));
+      endcase
+      lengths.push_back(env[n].rng.range(41, 240));
+      lengths.push_back(env[n].rng.range(1, 120));
+    end
+    foreach (lengths[i]) begin
+      f = new(n, lengths[i], 0, env[n].rng);
+      f.rest_empty = known || env[n].rng.chance(40);
+      if (!known && i == 1) begin
+        f.stall_entry = 1;
+        f.stall_cycles = pause;
+      end
+      if (i == lengths.size() - 1) f.pause_after = 1;
+      env[n].plan.push_back(f);
+    end
+  endtask
+
+  task automatic wait_drained(int mask, realtime timeout);
+    realtime t0;
+    bit all;
+    t0 = $realtime;
+    forever begin
+      #(10.0);
+      all = 1;
+      for (int n = 0; n < PORTS; n++)
+        if (mask[n] && !(env[n].quiet() && fab_ready[n] && env[n].credits == FIFO_DEPTH)) all = 0;
+      if (all) return;
+      if ($realtime - t0 > timeout) begin
+        for (int n = 0; n < PORTS; n++)
+          if (mask[n] && !(env[n].quiet() && fab_ready[n] && env[n].credits == FIFO_DEPTH))
+            fail($sformatf("port %0d: not drained %0.1f ns after its frames were planned (%0d frames not seen, %0d credits, fab_ready %0d)",
+                           n, timeout, env[n].mandatory_pending(), env[n].credits, fab_ready[n]));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_burst();
+    bit slow [PORTS];
+    common_start(real'(rng.range(48, 60)));
+    discover_stats(0);
+    for (int k = 0; k < PORTS; k++) begin
+      slow[k] = (k % 2) != (seed % 2);
+      if (slow[k]) set_rate(k, 1, 0);
+    end
+    for (int k = 0; k < PORTS; k++)
+      if (slow[k]) wait_rate(k, 1, 3000.0);
+    for (int trial = 0; trial < 12; trial++) begin
+      if (trial % 4 == 2) begin
+        core_reset_pulse(48.0);
+        wait_ready(8'hFF, 500.0);
+        wait_drained(8'hFF, 500.0);
+      end
+      #(real'(rng.range(0, 31999)) / 1000.0);
+      for (int k = 0; k < PORTS; k++) burst_frames(k, trial % 8 == 0, (trial + 3 * k) % 24);
+      wait_drained(8'hFF, 3000.0);
+    end
+    for (int k = 0; k < PORTS; k++) check_counters(k, 5);
+  endtask
+
   // run control
 
   task automatic close_seed();
@@ -1710,6 +1783,7 @@ module bmtx_tb;
       "minreset":   test_minreset();
       "restart":    test_restart();
       "ring":       test_ring();
+      "burst":      test_burst();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -182,9 +182,10 @@ package bmtx_tb_pkg;
     endfunction
 
     function string describe();
-      return $sformatf("frame %0d (port %0d, %0d bytes, %s, epoch %0d)", id, port, length,
+      return $sformatf("frame %0d (port %0d, %0d bytes, %s, epoch %0d%s)", id, port, length,
                        kind == KIND_GOOD ? "good" : kind == KIND_ERROR ? "error flag" : "underrun",
-                       epoch);
+                       epoch, stall_cycles > 0 && stall_entry > 0 ?
+                       $sformatf(", fabric pause of %0d cycles after its entry %0d", stall_cycles, stall_entry - 1) : "");
     endfunction
   endclass
 
