@@ -195,7 +195,7 @@
    "+test=underrun +seed=6 +then=burst:6",
    "+test=resets +seed=7",
    "+test=minreset +seed=8",
-   "+test=ring +seed=9",
+   "+test=ring +seed=9 +then=reset_read:9",
    "+test=workload +seed=11 +then=workload:12,workload:19,workload:21",
    "+test=restart +seed=12",
    "+test=boundary +seed=13 +then=boundary_mixed:22,boundary_mixed:25,boundary_mixed:13,boundary_mixed:1,boundary_mixed:12,boundary_mixed:33,boundary_mixed:36,boundary_mixed:37"

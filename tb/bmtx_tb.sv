@@ -304,6 +304,8 @@ module bmtx_tb;
     ring_busy = 1;
   endtask
 
+  event ring_header_sent;
+
   // words are driven 1 ns after the edge, because a nonblocking write from a task at the edge reaches the
   // design at that same edge in verilator timing mode
   task automatic ring_send(bit [15:0] words [$], output longint last_cycle);
@@ -311,6 +313,7 @@ module bmtx_tb;
       @(posedge ring_clk);
       #(1.0);
       ring_in = words[i];
+      if (i == 0) -> ring_header_sent;
     end
     @(posedge ring_clk);
     #(1.0);
@@ -1708,6 +1711,80 @@ module bmtx_tb;
     for (int k = 0; k < PORTS; k++) check_counters(k, 5);
   endtask
 
+  // port reset after the answer
+
+  task automatic reset_read_trial(int n, real delay, inout int served, inout int met);
+    int status;
+    bit [15:0] value;
+    bit answered;
+    bit abandoned;
+    longint model;
+    realtime t0;
+    t0 = $realtime;
+    while (!(env[n].quiet() && fab_ready[n] && env[n].good_frames > 0)) begin
+      if ($realtime - t0 > 1000.0) begin
+        fail($sformatf("port %0d: no frame sent within 1000 ns of its last reset", n));
+        return;
+      end
+      #(4.0);
+    end
+    model = env[n].model_counter(1, n_stats - 6, $realtime);
+    fork
+      ring_access(0, stat_address(n, 1, 0), 0, 1, status, value, answered, abandoned);
+      begin
+        @(ring_header_sent);
+        #(delay);
+        fork
+          begin
+            Frame f;
+            port_reset_pulse(n, 48.0);
+            wait_ready(1 << n, 500.0);
+            f = new(n, env[n].rng.range(40, 200), 0, env[n].rng);
+            env[n].plan.push_back(f);
+          end
+        join_none
+      end
+    join
+    if (status == 0 && value == 16'(model))
+      served++;
+    else if (status == 1 && value == 0)
+      met++;
+    else
+      fail($sformatf("port %0d STAT 1 read with port reset %0.1f ns after the header: status %0d data %04h, status 0 data %04h or status 1 data 0000 expected",
+                     n, delay, status, value, 16'(model)));
+  endtask
+
+  // port 3 takes every step, ports 0, 5 and 6 take them in turn
+  task automatic test_reset_read();
+    int others [3];
+    int served [PORTS];
+    int met [PORTS];
+    real delay;
+    others = '{0, 5, 6};
+    common_start(real'(rng.range(48, 60)));
+    discover_stats(0);
+    for (int k = 0; k < PORTS; k++) begin
+      Frame f;
+      served[k] = 0;
+      met[k] = 0;
+      f = new(k, 106, 0, env[k].rng);
+      env[k].plan.push_back(f);
+    end
+    for (int i = 0; i < 40; i++) begin
+      delay = 22.0 + 0.2 * real'(i);
+      reset_read_trial(3, delay, served[3], met[3]);
+      reset_read_trial(others[i % 3], delay, served[others[i % 3]], met[others[i % 3]]);
+    end
+    for (int k = 0; k < PORTS; k++)
+      if (k == 3 || k inside {others}) begin
+        note($sformatf("port %0d: %0d reads met by port reset, %0d served, %0d answered in reset", k, served[k] + met[k],
+                       served[k], met[k]));
+        if (served[k] == 0 || met[k] == 0)
+          fail($sformatf("port %0d: the port reset sweep does not reach from served reads to reads answered in reset", k));
+      end
+    wait_drained(8'hFF, 2000.0);
+  endtask
+
   // run control
 
   task automatic close_seed();
@@ -1784,6 +1861,7 @@ module bmtx_tb;
       "restart":    test_restart();
       "ring":       test_ring();
       "burst":      test_burst();
+      "reset_read": test_reset_read();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
