@@ -200,6 +200,8 @@ module bmtx_port_tb;
 
   // three-stage synchronizer; a first stage that meets a changing bit may keep its old value
   logic [6:0] write_sync [2];
+  bit [15:0] crossing_holds = 0;
+  int crossing_edge = -1;
 
   always @(posedge port_clk) begin
     logic [6:0] captured;
@@ -207,6 +209,13 @@ module bmtx_port_tb;
     if ($realtime - write_gray_t < 0.05)
       for (int b = 0; b < 7; b++)
         if (captured[b] != write_gray_old[b] && meta_rng.chance(50)) captured[b] = write_gray_old[b];
+
+    // edges held from the first move on
+    if (crossing_edge < 0 && crossing_holds != 0 && captured != write_sync[0]) crossing_edge = 0;
+    if (crossing_edge >= 0 && crossing_edge < 16) begin
+      if (crossing_holds[crossing_edge]) captured = write_sync[0];
+      crossing_edge++;
+    end
     write_sync[0] <= captured;
     write_sync[1] <= write_sync[0];
     wr_gray <= write_sync[1];
@@ -1161,12 +1170,65 @@ module bmtx_port_tb;
     check_counters();
   endtask
 
+  // frames written back to back
+
+  task automatic queue_frame(int length, bit rest_empty, int pause_after_first);
+    Frame f;
+    f = new_frame(length);
+    packer.add(f, rest_empty, 0, 0, pause_after_first);
+    f.stalled = 0;
+    f.make_line();
+    expected.push_back(f);
+  endtask
+
+  task automatic release_frames();
+    packer.close();
+    while (packer.done.size() > 0) pending.push_back(packer.done.pop_front());
+    writes_on = 1;
+    wait_quiet(2000);
+  endtask
+
+  task automatic test_burst();
+    int lengths [4];
+    bit [7:0] ends [6];
+
+    // known sequence under every pattern of held edges
+    lengths = '{1, 1, 60, 73};
+    ends = '{8'h80, 8'h80, 8'h3F, 8'h93, 8'h3F, 8'hA0};
+    for (int holds = 0; holds < 256; holds++) begin
+      reset_fifo(1, rng.range(30, 60));
+      port_cycles(rng.range(0, 8));
+      crossing_holds = 16'(holds);
+      crossing_edge = -1;
+      foreach (lengths[i]) queue_frame(lengths[i], 1, 0);
+      foreach (ends[i])
+        if (packer.done[i].fend != ends[i])
+          fail($sformatf("bench: entry %0d packed with end byte %02h, %02h intended", i, packer.done[i].fend, ends[i]));
+      release_frames();
+    end
+    crossing_holds = 0;
+    check_counters();
+
+    // pause after a first entry, swept
+    for (int rate = 0; rate < 2; rate++) begin
+      if (rate == 1) set_rate(1);
+      for (int pause = 0; pause < 24; pause++) begin
+        queue_frame(rng.chance(50) ? rng.range(1, 8) : rng.range(9, 200), rng.chance(40), 0);
+        queue_frame(rng.range(41, 240), rng.chance(40), pause);
+        queue_frame(rng.range(1, 120), 1, 0);
+        release_frames();
+      end
+      check_counters();
+    end
+  endtask
+
   task automatic run_test();
     case (test_name)
       "cases":     test_cases(0);
       "cases200":  test_cases(1);
       "traffic":   test_traffic();
       "restart":   test_restart();
+      "burst":     test_burst();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
