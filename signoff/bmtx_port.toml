@@ -28,7 +28,8 @@ model = ["sim/fakeregfile_64x64.v"]
 top = "bmtx_port_tb"
 files = ["tb/port/bmtx_port_tb_pkg.sv", "tb/port/bmtx_port_tb.sv"]
 plusargs = ["+test=cases", "+test=cases200 +seed=2", "+test=traffic +seed=1", "+test=traffic +seed=2",
-            "+test=traffic +seed=3", "+test=traffic +seed=14", "+test=restart +seed=3", "+test=burst +seed=4"]
+            "+test=traffic +seed=3", "+test=traffic +seed=14", "+test=restart +seed=3", "+test=burst +seed=4",
+            "+test=reset_answer +seed=1"]
 timescale = "1ns/1ps"
 
 # the partition answers only good (0) or no register (2); the top's ring node gives

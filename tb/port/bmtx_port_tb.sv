@@ -784,12 +784,19 @@ module bmtx_port_tb;
   bit ack_m1 = 0;
   bit req_m1 = 0;
   bit [17:0] answer = 0;
+  bit answer_taken = 0;
 
+  // the ring side takes the answer before it lowers its request, also when a port reset drops reg_ack
   function automatic void check_register_port();
     if (reg_ack && !ack_m1 && !req_m1) fail("reg_ack rises with no request");
-    if (!reg_ack && ack_m1 && req_m1) fail("reg_ack falls while the request is still held");
+    if (!reg_ack && ack_m1 && req_m1 && rst_n && rst_n_m1) fail("reg_ack falls while the request is still held");
     if (reg_ack && ack_m1 && {reg_status, reg_rdata} != answer)
       fail($sformatf("answer %05h changes to %05h while acknowledged", answer, {reg_status, reg_rdata}));
+    if (answer_taken && reg_req && {reg_status, reg_rdata} != answer)
+      fail($sformatf("answer %05h changes to %05h while its request is still held%s", answer, {reg_status, reg_rdata},
+                     rst_n_m1 ? "" : " (rst_n low)"));
+    if (reg_ack && !ack_m1) answer_taken = 1;
+    if (!reg_req) answer_taken = 0;
     answer = {reg_status, reg_rdata};
     ack_m1 = reg_ack;
     req_m1 = reg_req;
@@ -1222,6 +1229,44 @@ module bmtx_port_tb;
     end
   endtask
 
+  // port reset after the answer
+
+  task automatic test_reset_answer();
+    int waited;
+    bit [1:0] status;
+    bit [15:0] data;
+    for (int delay = 0; delay < 16; delay++) begin
+      queue_frame(rng.range(1, 200), 1, 0);
+      release_frames();
+      port_cycles(1);
+      reg_write = 0;
+      reg_addr = 12'h104;
+      reg_wdata = 16'h0000;
+      reg_req = 1;
+      waited = 0;
+      while (!reg_ack && waited < 100) begin
+        port_cycles(1);
+        waited++;
+      end
+      status = reg_status;
+      data = reg_rdata;
+      if (!reg_ack || status != 0 || data != 16'(good_bytes))
+        fail($sformatf("STAT 1 read before a port reset: ack %0d status %0d data %04h, data %04h expected", reg_ack,
+                       status, data, 16'(good_bytes)));
+      port_cycles(delay);
+      fork
+        reset_fifo(1, rng.range(60, 80));
+        begin
+          while (rst_n) port_cycles(1);
+          port_cycles(rng.range(1, 15));
+          reg_req = 0;
+        end
+      join
+      port_cycles(4);
+      reg_expect(0, 12'h104, 16'h0000, 2'd0, 16'h0000);
+    end
+  endtask
+
   task automatic run_test();
     case (test_name)
       "cases":     test_cases(0);
@@ -1229,6 +1274,7 @@ module bmtx_port_tb;
       "traffic":   test_traffic();
       "restart":   test_restart();
       "burst":     test_burst();
+      "reset_answer": test_reset_answer();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
