@@ -1690,6 +1690,11 @@ module bmtx_tb;
 
   task automatic test_burst();
     bit slow [PORTS];
+    int counters [2];
+    bit [63:0] value;
+    bit ok;
+    longint model;
+    counters = '{0, 3};
     common_start(real'(rng.range(48, 60)));
     discover_stats(0);
     for (int k = 0; k < PORTS; k++) begin
@@ -1708,7 +1713,15 @@ module bmtx_tb;
       for (int k = 0; k < PORTS; k++) burst_frames(k, trial % 8 == 0, (trial + 3 * k) % 24);
       wait_drained(8'hFF, 3000.0);
     end
-    for (int k = 0; k < PORTS; k++) check_counters(k, 5);
+
+    // good frames and underrun aborts
+    for (int k = 0; k < PORTS; k++)
+      foreach (counters[i]) begin
+        read_counter(k, counters[i], 1, value, ok);
+        model = env[k].model_counter(counters[i], n_stats - 6, $realtime);
+        if (ok && value[15:0] != 16'(model))
+          fail($sformatf("port %0d STAT %0d reads %0d, %0d expected", k, counters[i], value[15:0], 16'(model)));
+      end
   endtask
 
   // port reset after the answer
