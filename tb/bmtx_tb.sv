@@ -304,6 +304,8 @@ module bmtx_tb;
     ring_busy = 1;
   endtask
 
+  event ring_header_sent;
+
   // words are driven 1 ns after the edge, because a nonblocking write from a task at the edge reaches the
   // design at that same edge in verilator timing mode
   task automatic ring_send(bit [15:0] words [$], output longint last_cycle);
@@ -311,6 +313,7 @@ module bmtx_tb;
       @(posedge ring_clk);
       #(1.0);
       ring_in = words[i];
+      if (i == 0) -> ring_header_sent;
     end
     @(posedge ring_clk);
     #(1.0);
@@ -1635,6 +1638,166 @@ module bmtx_tb;
     end
   endtask
 
+  // frames written back to back
+
+  // the pause after a frame's first entry is swept, so that its other entries, written in consecutive cycles,
+  // reach the port around the terminate before it
+  task automatic burst_frames(int n, bit known, int pause);
+    Frame f;
+    int lengths [$];
+    if (known) begin
+      lengths = '{1, 1, 60, 73};
+    end else begin
+      case (env[n].rng.range(0, 2))
+        0: lengths.push_back(env[n].rng.range(1, 8));
+        1: lengths.push_back(env[n].rng.range(9, 80));
+        default: lengths.push_back(env[n].rng.range(81, 200));
+      endcase
+      lengths.push_back(env[n].rng.range(41, 240));
+      lengths.push_back(env[n].rng.range(1, 120));
+    end
+    foreach (lengths[i]) begin
+      f = new(n, lengths[i], 0, env[n].rng);
+      f.rest_empty = known || env[n].rng.chance(40);
+      if (!known && i == 1) begin
+        f.stall_entry = 1;
+        f.stall_cycles = pause;
+      end
+      if (i == lengths.size() - 1) f.pause_after = 1;
+      env[n].plan.push_back(f);
+    end
+  endtask
+
+  task automatic wait_drained(int mask, realtime timeout);
+    realtime t0;
+    bit all;
+    t0 = $realtime;
+    forever begin
+      #(10.0);
+      all = 1;
+      for (int n = 0; n < PORTS; n++)
+        if (mask[n] && !(env[n].quiet() && fab_ready[n] && env[n].credits == FIFO_DEPTH)) all = 0;
+      if (all) return;
+      if ($realtime - t0 > timeout) begin
+        for (int n = 0; n < PORTS; n++)
+          if (mask[n] && !(env[n].quiet() && fab_ready[n] && env[n].credits == FIFO_DEPTH))
+            fail($sformatf("port %0d: not drained %0.1f ns after its frames were planned (%0d frames not seen, %0d credits, fab_ready %0d)",
+                           n, timeout, env[n].mandatory_pending(), env[n].credits, fab_ready[n]));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_burst();
+    bit slow [PORTS];
+    int counters [2];
+    bit [63:0] value;
+    bit ok;
+    longint model;
+    counters = '{0, 3};
+    common_start(real'(rng.range(48, 60)));
+    discover_stats(0);
+    for (int k = 0; k < PORTS; k++) begin
+      slow[k] = (k % 2) != (seed % 2);
+      if (slow[k]) set_rate(k, 1, 0);
+    end
+    for (int k = 0; k < PORTS; k++)
+      if (slow[k]) wait_rate(k, 1, 3000.0);
+    for (int trial = 0; trial < 12; trial++) begin
+      if (trial % 4 == 2) begin
+        core_reset_pulse(48.0);
+        wait_ready(8'hFF, 500.0);
+        wait_drained(8'hFF, 500.0);
+      end
+      #(real'(rng.range(0, 31999)) / 1000.0);
+      for (int k = 0; k < PORTS; k++) burst_frames(k, trial % 8 == 0, (trial + 3 * k) % 24);
+      wait_drained(8'hFF, 3000.0);
+    end
+
+    // good frames and underrun aborts
+    for (int k = 0; k < PORTS; k++)
+      foreach (counters[i]) begin
+        read_counter(k, counters[i], 1, value, ok);
+        model = env[k].model_counter(counters[i], n_stats - 6, $realtime);
+        if (ok && value[15:0] != 16'(model))
+          fail($sformatf("port %0d STAT %0d reads %0d, %0d expected", k, counters[i], value[15:0], 16'(model)));
+      end
+  endtask
+
+  // port reset after the answer
+
+  task automatic reset_read_trial(int n, real delay, inout int served, inout int met);
+    int status;
+    bit [15:0] value;
+    bit answered;
+    bit abandoned;
+    longint model;
+    realtime t0;
+    t0 = $realtime;
+    while (!(env[n].quiet() && fab_ready[n] && env[n].good_frames > 0)) begin
+      if ($realtime - t0 > 1000.0) begin
+        fail($sformatf("port %0d: no frame sent within 1000 ns of its last reset", n));
+        return;
+      end
+      #(4.0);
+    end
+    model = env[n].model_counter(1, n_stats - 6, $realtime);
+    fork
+      ring_access(0, stat_address(n, 1, 0), 0, 1, status, value, answered, abandoned);
+      begin
+        @(ring_header_sent);
+        #(delay);
+        fork
+          begin
+            Frame f;
+            port_reset_pulse(n, 48.0);
+            wait_ready(1 << n, 500.0);
+            f = new(n, env[n].rng.range(40, 200), 0, env[n].rng);
+            env[n].plan.push_back(f);
+          end
+        join_none
+      end
+    join
+    if (status == 0 && value == 16'(model))
+      served++;
+    else if (status == 1 && value == 0)
+      met++;
+    else
+      fail($sformatf("port %0d STAT 1 read with port reset %0.1f ns after the header: status %0d data %04h, status 0 data %04h or status 1 data 0000 expected",
+                     n, delay, status, value, 16'(model)));
+  endtask
+
+  // port 3 takes every step, ports 0, 5 and 6 take them in turn
+  task automatic test_reset_read();
+    int others [3];
+    int served [PORTS];
+    int met [PORTS];
+    real delay;
+    others = '{0, 5, 6};
+    common_start(real'(rng.range(48, 60)));
+    discover_stats(0);
+    for (int k = 0; k < PORTS; k++) begin
+      Frame f;
+      served[k] = 0;
+      met[k] = 0;
+      f = new(k, 106, 0, env[k].rng);
+      env[k].plan.push_back(f);
+    end
+    for (int i = 0; i < 40; i++) begin
+      delay = 22.0 + 0.2 * real'(i);
+      reset_read_trial(3, delay, served[3], met[3]);
+      reset_read_trial(others[i % 3], delay, served[others[i % 3]], met[others[i % 3]]);
+    end
+    for (int k = 0; k < PORTS; k++)
+      if (k == 3 || k inside {others}) begin
+        note($sformatf("port %0d: %0d reads met by port reset, %0d served, %0d answered in reset", k, served[k] + met[k],
+                       served[k], met[k]));
+        if (served[k] == 0 || met[k] == 0)
+          fail($sformatf("port %0d: the port reset sweep does not reach from served reads to reads answered in reset", k));
+      end
+    wait_drained(8'hFF, 2000.0);
+  endtask
+
   // run control
 
   task automatic close_seed();
@@ -1710,6 +1873,8 @@ module bmtx_tb;
       "minreset":   test_minreset();
       "restart":    test_restart();
       "ring":       test_ring();
+      "burst":      test_burst();
+      "reset_read": test_reset_read();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
