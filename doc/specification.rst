@@ -1475,10 +1475,14 @@ named below by its test and seed.
        pause, frames of 1 to 59 bytes, and 8,200 short frames per port (with
        the error flag on odd ports) that take the counters past 8,192. Every
        counter is then read exactly
-   * - underrun, seed 6
+   * - underrun, seed 6, then burst (seed 6)
      - frames with the error flag, and fabric stalls within frames (before
        the fourth entry, after it and before the last entry), each followed
-       at once by a good frame
+       at once by a good frame. The burst part writes frames whose entries
+       after the first come in consecutive ``core_clk`` cycles, after a pause
+       of 0 to 23 cycles behind the first, at both rates, and the sequence
+       of frames of 1, 1, 60 and 73 bytes after a reset. None may end as an
+       underrun
    * - resets, seed 7
      - each reset alone in mid-traffic, with half of the ports at 200G, an
        access in the first cycle after each reset ends and a ring reset that
@@ -1487,9 +1491,12 @@ named below by its test and seed.
      - all resets together at 48 ns from a random start state, under traffic
        and register reads, then the core reset and single port resets at
        48 ns in each cycle of a transfer between clocks
-   * - ring, seed 9
+   * - ring, seed 9, then reset_read (seed 9)
      - register accesses, accesses to a port in reset and across a reset
-       edge, counter snapshots, rate requests
+       edge, counter snapshots, rate requests. The reset_read part drops
+       ``port_rst_n_N`` 22.0 to 29.8 ns after the header of a STAT 1 read,
+       in steps of 0.2 ns, on port 3 and in turn on ports 0, 5 and 6, and
+       takes status 0 with the counter's value or status 1 with data 0
    * - workload, seed 11, then seeds 12, 19 and 21
      - as the first workload run
    * - restart, seed 12
