@@ -673,3 +673,14 @@ and DRC is the detailed router's count at its last iteration.
      - 0 (15 extra iterations)
      - not run
      - 393,100 (die box)
+   * - bench_mend_1
+     - 79da1eb (RTL), 8292618 (tests)
+     - both
+     - RTL simulation of the start and register-answer mends: partition traffic seeds 1 to 40, its nine sign-off runs and the top's twelve pass, with new tests that fail on the RTL of 73197dc
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
