@@ -687,7 +687,7 @@ and DRC is the detailed router's count at its last iteration.
    * - port_route_8
      - 79da1eb (build), sign-off on 519485d
      - bmtx_port
-     - the start and register-answer mends rebuilt from an empty build folder; sign-off with traffic seeds 2 and 14 in the partition bench's list: 27 checks pass, SIGNOFF FAIL on the rtl check's register match alone (row port_rtl_match)
+     - the start and register-answer mends rebuilt from an empty build folder; sign-off with traffic seeds 2 and 14 in the partition bench's list: 27 checks pass, SIGNOFF FAIL on the rtl check alone, which passes in a run of its own on the same build (row port_rtl_match)
      - 46,220
      - +15.2 (sign-off)
      - 0
