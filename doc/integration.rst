@@ -10,9 +10,12 @@ edges. Inside, the block holds eight copies of the hardened partition
 
 What is seen at the pins and registers, with every transfer and reset rule,
 is given in Bourke-MTX interface, and the clocks, modes and floorplan in
-Bourke-MTX specification. The partition ``bmtx_port`` is signed off (run
-``port_signoff_1``). The block is not, and the open items that reach the
-chip are listed at the end.
+Bourke-MTX specification. The partition ``bmtx_port`` of the current RTL
+has passed every sign-off check, the rtl check in a run of its own (run
+``port_route_8``), but not yet in one whole run. The block is not signed
+off, and the open items that reach the chip are listed at the end. The
+top's figures below come from runs on the RTL before the start and
+register-answer mends, on the partition of that RTL.
 
 Outline and placement
 ---------------------
@@ -21,7 +24,9 @@ The routed top of run ``top_route_5`` measures 886.68 x 443.34 um, with the
 5,683 signal pins of the table below. The outline follows the partition's size
 at each floorplan, so the LEF of the current hand-off is the reference, and
 the specification's limit on the die area (at most 400,000 um2 for the
-bounding box) holds for every outline. The notch is about 0.4 of the width
+bounding box) holds for every outline. On the partition of the current
+RTL (108.81 um square) the floorplan gives 889.92 x 444.96 um (run
+``top_route_7``). The notch is about 0.4 of the width
 and half the height, as Bourke-MTX specification (Floorplan) derives.
 
 ASAP7 rows cannot be turned by 90 degrees, so a copy can be mirrored but
@@ -379,8 +384,8 @@ the block's M9 pins comes on top of it.
      - run
    * - partition
      - 1%, its M6 supply pins
-     - 0.518%
-     - ``port_signoff_1`` (sign-off)
+     - 0.501%
+     - ``port_route_8`` (sign-off)
    * - top
      - 2%, its M9 supply pins
      - 2.30% (VSS) at the centre of partition 0 with the current grid (M7
