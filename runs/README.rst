@@ -695,3 +695,14 @@ and DRC is the detailed router's count at its last iteration.
      - 0
      - 0
      - 11,840 (die box)
+   * - top_route_7
+     - 79da1eb
+     - bmtx
+     - the top on the mended RTL and the views of port_route_8 (die 889.92 x 444.96 um); global route without overflow after 18 extra iterations; detailed route stopped in its eleventh iteration with about 147 violations left since the sixth (est.)
+     - 45,885 (tree stage)
+     - -338.7 (global route)
+     - -175.25 (global route)
+     - +15.0 (tree stage)
+     - 0 (18 extra iterations)
+     - 147 (stopped)
+     - 395,980 (die box)

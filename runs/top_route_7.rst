@@ -4,7 +4,8 @@ Top of the start and register-answer mends
 Run ``top_route_7``: ``make top-route`` on 8 threads on commit 79da1eb (top
 RTL and flow as in run ``top_route_6``), with the partition views of run
 ``port_route_8``, beside that partition's sign-off. Synthesis to global
-route took 1 h 37 min.
+route took 1 h 37 min. The detailed route was stopped in its eleventh
+iteration, after 2 h 6 min, because it no longer converged.
 
 The larger partition (108.81 x 108.81 um, 0.38 um wider and 0.27 um taller
 than in run ``port_route_7``) widens the die the floorplan derives from it
@@ -41,3 +42,26 @@ outputs of ports 0, 1 and 3 (-338.7 ps, figures that mix corners on the
 forwarded clocks), port 2's write bus to its payload macros (-181.8 ps), the
 register ring's address into ports 6 and 7 against its 1.2 ns bound
 (-109.9 ps) and the core reset's synchronizer of port 0 (-101.0 ps).
+
+Detailed route
+--------------
+
+::
+
+  iteration 0   12,930 violations   47 min 55 s
+  iteration 1    1,978 violations   52 min 41 s
+  iteration 2    1,335 violations
+  iteration 3      216 violations
+  iterations 4 to 9   159, 151, 148, 148, 147, 147
+
+Run ``top_route_6`` on the same flow went from 15,053 to 0 in eight
+iterations (56 after its fourth). Here about 147 violations stay from the
+sixth iteration on, so the run was stopped at 03:45 in its eleventh (about
+31.5 GB at its peak, beside the partition's sign-off and a CI run for the
+first 50 min). The router writes its violation report only at its end, so
+where and of which kind they are was not read. The rows that differ from
+run ``top_route_6`` are the partition outline, 0.38 um wider and 0.27 um
+taller, with the die, the partition placement and the macro rows derived
+from it, so the partition pins and the macro pins near them are the first
+places to look. No routed database, extraction, ECO, final stage or
+sign-off of this top exists.
