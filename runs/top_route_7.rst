@@ -57,8 +57,8 @@ Detailed route
 Run ``top_route_6`` on the same flow went from 15,053 to 0 in eight
 iterations (56 after its fourth). Here about 147 violations stay from the
 sixth iteration on, so the run was stopped at 03:45 in its eleventh (about
-31.5 GB at its peak, beside the partition's sign-off and a CI run for the
-first 50 min). The router writes its violation report only at its end, so
+31.5 GB at its peak, beside the partition's sign-off in its first 52 min
+and a CI run after that). The router writes its violation report only at its end, so
 where and of which kind they are was not read. The rows that differ from
 run ``top_route_6`` are the partition outline, 0.38 um wider and 0.27 um
 taller, with the die, the partition placement and the macro rows derived
