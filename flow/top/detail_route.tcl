@@ -32,8 +32,10 @@ foreach inst [$block getInsts] {
 }
 puts "partitions moved onto the M5 tracks (um): [join $moved {, }]"
 
+# interim reports every four iterations show where a stalled route is stuck
 detailed_route \
   -output_drc $top_out/5_2_route_drc.rpt \
+  -drc_report_iter_step 4 \
   -droute_end_iter 64 \
   -verbose 1
 

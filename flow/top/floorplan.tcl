@@ -450,9 +450,10 @@ create_blockage -region [list $corridor_west $corridor_bottom $strip_west [expr 
 create_blockage -region [list $strip_west $corridor_bottom $column_west [expr {$H - $halo}]]
 note "PCS column x [format %.2f $column_west] to [format %.2f [expr {$x_notch - $halo}]], routing strip [format %.2f [expr {$column_west - $strip_west}]] um"
 
-# the placement step sets the PCS repeaters by these bounds
+# the placement step sets the PCS repeaters by these bounds, the grid keeps
+# its M6 straps below the notch
 foreach {name value} [list pcs_column_west $column_west pcs_column_east [expr {$x_notch - $halo}] \
-    pcs_corridor_top $corridor_top] {
+    pcs_corridor_top $corridor_top notch_core_top [expr {$y_notch - $halo}]] {
   odb::dbDoubleProperty_create $block $name $value
 }
 

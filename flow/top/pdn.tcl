@@ -5,6 +5,7 @@ foreach lib [lsort [glob $root/flow/lib/*.tcl]] {
 set_thread_count $threads
 
 read_db $top_out/2_1_floorplan.odb
+set block [ord::get_db_block]
 read_top_liberty
 
 # supplies
@@ -19,10 +20,19 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
-# At an offset of 1.5 um a VDD strap on M6 ran in the halo under the horizontal
-# notch edge, across the PCS pins there, and shorted 24 of their wires. At 0.4
-# the pair nearest that edge ends 0.15 um inside the core.
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.4
+# The M6 pair nearest the horizontal notch edge must end inside the core. In
+# the halo above it, the pair and the M5 and M7 straps that rise to it run
+# beside the PCS pins of ports 5 to 7, and detailed routing stalled at 147
+# shorts and spacing violations there. The offset is taken from the notch, so
+# that the pair ends 0.15 um below the core edge whatever the partition height.
+set m6_pitch 4.32
+set m6_pair_top [expr {0.144 + 0.096 + 0.288}]
+set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set notch_core_top [[odb::dbDoubleProperty_find $block notch_core_top] getValue]
+set m6_offset [expr {fmod($notch_core_top - 0.15 - $m6_pair_top - $core_bottom, $m6_pitch)}]
+set m6_offset [expr {round($m6_offset / 0.004) * 0.004}]
+puts "M6 strap offset [format %.3f $m6_offset] um"
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 4.0
 # M8 and M9 carry power only and are dense, since the macro rows draw about
 # 8 mW a macro. With M9 every 43.2 um the macros midway between two pairs
