@@ -11,9 +11,7 @@ edges. Inside, the block holds eight copies of the hardened partition
 What is seen at the pins and registers, with every transfer and reset rule,
 is given in Bourke-MTX interface, and the clocks, modes and floorplan in
 Bourke-MTX specification. The partition ``bmtx_port`` of the current RTL
-has passed every sign-off check, the rtl check in a run of its own (run
-``port_route_8``), but not yet in one whole run. The block is not signed
-off, and the open items that reach the chip are listed at the end. The
+is signed off (run ``port_signoff_2``). The block is not signed off, and the open items that reach the chip are listed at the end. The
 top's figures below come from runs on the RTL before the start and
 register-answer mends, on the partition of that RTL.
 

@@ -706,3 +706,14 @@ and DRC is the detailed router's count at its last iteration.
      - 0 (18 extra iterations)
      - 147 (stopped)
      - 395,980 (die box)
+   * - port_signoff_2
+     - 2972d73 (sign-off), 79da1eb (build of port_route_8)
+     - bmtx_port
+     - the whole sign-off run repeated on the layout of port_route_8, with traffic seeds 1, 2, 3 and 14, burst and reset_answer in the partition bench's list: SIGNOFF PASS, 27 checks, the rtl check included
+     - 46,220
+     - +15.2 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - 0
+     - 11,840 (die box)
