@@ -717,3 +717,14 @@ and DRC is the detailed router's count at its last iteration.
      - 0
      - 0
      - 11,840 (die box)
+   * - top_route_8
+     - 48315af
+     - bmtx
+     - top_route_7 with the M6 straps kept out of the halo under the notch edge; global route without overflow after 23 extra iterations; detailed route down to 28 violations in its fourth iteration (24 M6 shorts of one net inside partition 4's outline), not finished when the session stopped (est.)
+     - 45,885 (tree stage)
+     - -482.4 (global route)
+     - -195.03 (global route)
+     - 
+     - 0 (23 extra iterations)
+     - 28 (fourth iteration, not finished)
+     - 395,980 (die box)
