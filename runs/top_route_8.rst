@@ -51,7 +51,7 @@ Result
      - 13,932, 1,935, 1,062, 75, 28
    * - detailed route, from the fifth iteration
      - about 147, stopped in the eleventh
-     - 28 in the fifth
+     - 28, 25, then 24 from the seventh to the 43rd, stopped
 
 The first two iterations took 45 and 58 minutes (31.6 GB at the peak).
 
@@ -80,9 +80,9 @@ spacing and an end-of-line keep-out at the same spot of ``net9537``.
 
 A routing blockage on M6 over the two side strips of each partition at the
 top, or an abstract whose M6 obstruction reaches the side edges, would keep
-such a net on M7. It has not been written or tried. The
-remaining iterations were left to run, and the session stopped before the
-detailed route ended, so no routed database of this top exists, and no
+such a net on M7. It has not been written or tried. The route
+stayed at 24 from its seventh iteration to its 43rd (09:37) and was
+stopped there, so no routed database of this top exists, and no
 extraction, ECO, final stage or sign-off was run on it.
 
 The globally routed top is pictured in ``runs/top_route_8.png`` (generated
