@@ -32,6 +32,26 @@ foreach inst [$block getInsts] {
 }
 puts "partitions moved onto the M5 tracks (um): [join $moved {, }]"
 
+# M6 closed over each partition's side strips
+# The abstract obstructs M6 only between the ends of its supply pins, 1.08 um
+# in from each side edge. A top net routed wrong-way down such a strip on M6
+# and shorted every pin end it passed, so the strips are blocked on M6 too.
+# The obstruction is symmetric in x, so MX and R0 give the same strips.
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "bmtx_port"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach obstruction [[$inst getMaster] getObstructions] {
+    if {[$obstruction getTechLayer] eq $m6} {
+      set strip [$obstruction xMin]
+    }
+  }
+  odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [expr {[$box xMin] + $strip}] [$box yMax]
+  odb::dbObstruction_create $block $m6 [expr {[$box xMax] - $strip}] [$box yMin] [$box xMax] [$box yMax]
+}
+
 # interim reports every four iterations show where a stalled route is stuck
 detailed_route \
   -output_drc $top_out/5_2_route_drc.rpt \
