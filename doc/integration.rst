@@ -322,13 +322,14 @@ The fabric keeps one credit count a port, writes an entry only while it
 holds a credit and clears the count while ``fab_ready_N`` is 0, as
 Bourke-MTX interface (Fabric interface) gives. The FIFO holds 64 entries.
 The block's part of the credit loop, from an entry at ``fab_valid_N`` of an
-idle port to its credit at ``fab_credit_N``, is 26 ``core_clk`` cycles on
-ports 0 to 2 and 22 on ports 3 to 7 at 400G, and 11 or 12 cycles more at
-200G. The fabric's part, from a credit at ``fab_credit_N`` to the entry that
-uses it at ``fab_valid_N``, may be at most 36 cycles on ports 0 to 2 and 40
-on ports 3 to 7 for a port to keep full rate at 400G, which a simulation of
-the RTL of commit 79da1eb shows with a fabric that writes as fast as its
-credits allow. A longer loop starves the port. From three cycles longer,
+idle port to its credit at ``fab_credit_N``, is 25 ``core_clk`` cycles on
+ports 0 to 2 and 21 on ports 3 to 7 at 400G, and 10 to 12 cycles more at
+200G, each part counted from the cycle in which one signal is on its pin to
+the cycle in which the other is. The fabric's part, from a credit at
+``fab_credit_N`` to the entry that uses it at ``fab_valid_N``, may be at
+most 36 cycles on ports 0 to 2 and 40 on ports 3 to 7 for a port to keep
+full rate at 400G, which a simulation of the RTL of commit 79da1eb shows
+with a fabric that writes as fast as its credits allow. A longer loop starves the port. From three cycles longer,
 frames end as underruns, because a started frame whose remaining entries
 the fabric cannot write in consecutive cycles ends as an underrun.
 

@@ -318,9 +318,10 @@ rate, the port finishes the frame in progress, starts no new one and empties
 its pipeline to the PCS. It then changes the applied rate, and the clock mux
 of the port switches without a high or low phase of ``port_clk_N`` shorter
 than 400 ps. At the partition boundary ``rate_sel`` takes the requested rate
-11 ``port_clk_N`` cycles after ``reg_ack`` rises for the RATE write, or 3
+11 ``port_clk_N`` cycles after ``reg_ack`` rises for the RATE write, 3
 cycles after the terminate beat of the frame in progress is loaded into
-``pcs_data`` when that is later. While the mux switches, ``port_clk_N`` and
+``pcs_data``, or 19 cycles after the previous change of ``rate_sel``,
+whichever is latest. While the mux switches, ``port_clk_N`` and
 ``pcs_clk_N`` stay low for at most 40 ns, and the PCS bus carries idles
 before and after the pause. No frame is planned for 8 ``port_clk_N`` cycles
 after ``rate_sel`` changes, so at the partition pins the first start word

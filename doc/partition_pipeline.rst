@@ -277,7 +277,10 @@ starts. The requested rate is loaded 11 cycles after the terminate has been
 planned, which is 3 cycles after that beat has been loaded into the PCS
 register. No frame is planned for 8 more cycles. ``rate_busy`` is high from
 the request until then. A request that returns to the applied rate before it
-is loaded still waits out these cycles.
+is loaded still waits out these cycles. A request that arrives in the 8
+cycles after a change waits for their end before its stop and drain start,
+so the requested rate is loaded 19 cycles after the previous change at the
+earliest.
 
 CRC
 ---
