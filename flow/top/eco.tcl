@@ -96,6 +96,7 @@ repair_timing -setup \
 set hold_margin 10
 set hold_setup_margin 8
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+eco_release_blocks $block
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 40
 
 eco_legalize $block $places_before

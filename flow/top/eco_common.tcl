@@ -51,6 +51,21 @@ proc eco_keep_blocks {block} {
   }
 }
 
+# Releases the partitions and macros for a hold repair. A hold cell goes ahead
+# of a block's input pin and changes neither the block nor its place (each is
+# placed FIRM and has no other master to take). Where a kept block pin is a
+# driver's only load the resizer stops (RSZ-3009, "insertBufferBeforeLoads:
+# no loads specified") instead of skipping the endpoint: on the routed top of
+# run top_route_9 the worst hold ends at 400g FF are payload macro data
+# inputs, each the only load of its driver.
+proc eco_release_blocks {block} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      $inst setDoNotTouch 0
+    }
+  }
+}
+
 # Legalizes the new and resized cells around the others, then releases the
 # kept cells, since global_connect skips a do-not-touch cell.
 proc eco_legalize {block places_before} {

@@ -58,6 +58,7 @@ set_false_path -hold -to $functional_outputs
 report_worst_slack -min -digits 1
 set hold_margin 10
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+eco_release_blocks $block
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 report_worst_slack -min -digits 1
 
