@@ -234,8 +234,10 @@ top-channels: $(TOP_CHANNEL_DB)
 
 # The routed def is merged with the cells' layouts. Klayout joins a wire's
 # short end segment into its path and warns (about 160 times, most at the
-# FIFO macros' M4 pins); that warning alone is let through. The FIFO macro
-# has no layout in the kit, so its cell stays empty; so does the
+# FIFO macros' M4 pins); that warning is let through, and so is the one for
+# routing blockages (purpose BLK, such as the M6 blockage over each
+# partition's side strips), which are no layout and have no GDS layer. The
+# FIFO macro has no layout in the kit, so its cell stays empty; so does the
 # partition's until its own 6_final.gds exists.
 TOP_CELL_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ASAP7_DIR)/lef/fakeregfile_64x64.lef $(TOP_VIEWS)/bmtx_port.lef
@@ -257,7 +259,7 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb
 	  -rd tech_file=$(TOP_BUILD)/klayout.lyt \
 	  -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(TOP_BUILD)/6_gds.log 2>&1 || { tail -30 $(TOP_BUILD)/6_gds.log; exit 1; }
-	@grep -i "warn\|error" $(TOP_BUILD)/6_gds.log | grep -v "Matches GDS_ALLOW_EMPTY\|GDS_ALLOW_EMPTY=\|Joining path\|DEF UNITS does not match" | head -20 | { ! grep .; }
+	@grep -i "warn\|error" $(TOP_BUILD)/6_gds.log | grep -v "Matches GDS_ALLOW_EMPTY\|GDS_ALLOW_EMPTY=\|Joining path\|DEF UNITS does not match\|purpose 'BLK' - layer is ignored" | head -20 | { ! grep .; }
 	@mv $(TOP_BUILD)/6_final_new.gds $@
 
 # hand-off views of the routed top: Liberty for each rate and corner, SDC for each mode, LEF
