@@ -720,11 +720,55 @@ and DRC is the detailed router's count at its last iteration.
    * - top_route_8
      - 48315af
      - bmtx
-     - top_route_7 with the M6 straps kept out of the halo under the notch edge; global route without overflow after 23 extra iterations; detailed route down to 28 violations in its fourth iteration (24 M6 shorts of one net inside partition 4's outline), not finished when the session stopped (est.)
+     - top_route_7 with the M6 straps kept out of the halo under the notch edge; global route without overflow after 23 extra iterations; detailed route down to 28 violations in its fourth iteration, then 24 M6 shorts of one net at partition 4's east edge from the seventh to the 43rd iteration, when it was stopped (est.)
      - 45,885 (tree stage)
      - -482.4 (global route)
      - -195.03 (global route)
      - 
      - 0 (23 extra iterations)
-     - 28 (fourth iteration, not finished)
+     - 24 (stopped in the 43rd iteration)
+     - 395,980 (die box)
+   * - top_function_1
+     - 60f38ad (RTL 79da1eb)
+     - bmtx
+     - sign-off's function checks of the top on the mended RTL: design, bench (12 of 12 runs, 53 s against 40 s on a loaded machine), coverage (100% of lines, 99.45% of branches) and mutants (26 of 30, 15 of 20 in control) pass; gatesim passes on the synthesized netlist and stops on the routed part, since no final database existed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top_route_9
+     - b53fded
+     - bmtx
+     - top_route_8's global route with M6 blocked over each partition's side strips; detailed route without violation in its 60th iteration (3 h 13 min, 35.8 GB), no antenna violation; timed on its extraction one corner a session, before the ECO (est.)
+     - 45,885 (tree stage)
+     - -365.8 (routed)
+     - -52.52 (routed)
+     - -16.0 (routed)
+     - 0 (23 extra iterations)
+     - 0
+     - 395,980 (die box)
+   * - top_eco_6
+     - ddd26fd
+     - bmtx
+     - routed ECO on top_route_9: the hold repair stopped on a payload macro input until the partitions and macros were released for it; repair sessions took setup from -324.9 to -223.1 ps, hold to -1.8 ps and shift hold to +10.1 ps (est.); the ECO route stopped after 30 min with DRT-1231 on a scan flop's SE pin, cause not found
+     - 
+     - -223.1 (repair session, est.)
+     - 
+     - -1.8 (repair session, est.)
+     - 
+     - stopped
+     - 395,980 (die box)
+   * - top_final_9
+     - 99dc0fd (sign-off and GDS), ddd26fd (final stage)
+     - bmtx
+     - top_route_9 finished without its ECO, GDS written; sign-off in part: placement, macros, grid, parasitics, corners, lvs and gatesim pass, slack, clocks and electrical fail; routing passes, ir fails (VDD 2.436%, VSS 2.260%) (est.)
+     - 45,829
+     - -365.8 (sign-off)
+     - -46.40 (sign-off)
+     - -16.0 (sign-off)
+     - 0 (23 extra iterations)
+     - 0
      - 395,980 (die box)
