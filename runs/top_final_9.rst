@@ -132,6 +132,28 @@ levels, goals, faults and record, and the project's own reports (flat
 timing, clock report, channels, scan flush, rate-switch run on the routed
 netlists).
 
-The layout picture of this database is the one of run ``top_route_8``
-(``runs/top_route_8.png``): the picture draws cells, macros and partitions,
-which neither routing nor the final stage moves.
+``runs/top_final_9.png`` pictures the routed metal of this database (made
+by ``make top-gds-image``, ``flow/top/gds_image.py`` on ``6_final.gds``):
+the top cell's wires and supply grid on M2 (light blue) to M7 (violet),
+with the partitions and the FIFO macros, which have no layout in the kit,
+as frames. The placement picture of ``flow/top/image.py`` draws cells,
+macros and partitions, which neither routing nor the final stage moves, so
+it is the one of run ``top_route_8``.
+
+Report excerpt of sign-off (both parts)::
+
+  PASS  placement    4 of 4 items passed, 109 s
+  PASS  grid         7 of 7 items passed, 632 s
+  PASS  parasitics   3 of 3 items passed, 673 s
+  FAIL  electrical   10 of 19 items passed, 674 s
+  FAIL  slack        36 of 54 items passed, 674 s
+  PASS  corners      14 of 14 items passed, 674 s
+  PASS  lvs          7 of 7 items passed, 941 s
+  PASS  macros       11 of 11 items passed, 947 s
+  FAIL  clocks       12 of 21 items passed, 2609 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  gatesim      24 of 24 items passed, 3430 s
+  FAIL  ir           0 of 2 items passed, 4167 s
+          fail drop/VDD: 2.436 % (at most 2), 17.1 mV at u_port0 (190.341, 339.033)
+          fail drop/VSS: 2.2604 % (at most 2), 15.8 mV at u_port0 (190.341, 339.417)
+  PASS  routing      6 of 6 items passed, 4416 s

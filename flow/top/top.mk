@@ -82,7 +82,7 @@ $(TOP_BUILD)/3_place.png: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/image.tcl $(TOP_F
 	$(PYTHON_EXE) $(TOP_FLOW)/image.py $(TOP_BUILD)/3_place.shapes $@
 
 # scan, clock tree, routing and final stages
-.PHONY: top-scan top-cts top-global-route top-route top-eco top-eco-route top-final top-final-image top-gds top-clock-report top-channels
+.PHONY: top-scan top-cts top-global-route top-route top-eco top-eco-route top-final top-final-image top-gds-image top-gds top-clock-report top-channels
 
 top-scan: $(TOP_BUILD)/4_1_scan.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
@@ -205,6 +205,12 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.hash
 	$(call top_run,$(TOP_BUILD)/6_final.log,$(TOP_ENV) FINAL_SOURCE=$(TOP_FINAL_SOURCE) openroad -no_init -exit $(TOP_FLOW)/final.tcl)
 
 top-final-image: $(TOP_BUILD)/6_final.png
+
+# the routed metal of the top cell on M2 to M7, drawn from the GDS
+top-gds-image: $(TOP_BUILD)/6_final_gds.png
+
+$(TOP_BUILD)/6_final_gds.png: $(TOP_BUILD)/6_final.gds $(TOP_FLOW)/gds_image.py
+	$(PYTHON_EXE) $(TOP_FLOW)/gds_image.py $(TOP_BUILD)/6_final.gds $@
 
 $(TOP_BUILD)/6_final.png: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/image.tcl $(TOP_FLOW)/image.py
 	$(call top_run,$(TOP_BUILD)/6_final_image.log,$(TOP_ENV) TOP_IMAGE_STAGE=6_final openroad -no_init -exit $(TOP_FLOW)/image.tcl)
