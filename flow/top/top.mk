@@ -82,7 +82,7 @@ $(TOP_BUILD)/3_place.png: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/image.tcl $(TOP_F
 	$(PYTHON_EXE) $(TOP_FLOW)/image.py $(TOP_BUILD)/3_place.shapes $@
 
 # scan, clock tree, routing and final stages
-.PHONY: top-scan top-cts top-global-route top-route top-eco top-eco-route top-final top-final-image top-gds-image top-gds top-clock-report top-channels
+.PHONY: top-scan top-cts top-global-route top-route top-eco top-eco-route top-eco-wire top-final top-final-image top-gds-image top-gds top-clock-report top-channels
 
 top-scan: $(TOP_BUILD)/4_1_scan.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
@@ -90,6 +90,7 @@ top-global-route: $(TOP_BUILD)/5_1_global_route.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
 top-eco: $(TOP_BUILD)/5_3_eco.odb
 top-eco-route: $(TOP_BUILD)/5_3_eco_route.odb
+top-eco-wire: $(TOP_BUILD)/5_3_eco_wire.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 
@@ -188,15 +189,47 @@ $(TOP_BUILD)/5_3_eco_shift.odb: $(TOP_BUILD)/5_3_eco_shift.hash
 
 # the incremental route alone, without the timing data of the repair
 $(TOP_BUILD)/5_3_eco_route.hash: top-force | $(TOP_BUILD)/5_3_eco_shift.odb
-	$(call top_stamp,$(TOP_BUILD)/5_3_eco_shift.odb $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/eco_check.tcl $(TOP_SETUP) $(TOP_SDC))
+	$(call top_stamp,$(TOP_BUILD)/5_3_eco_shift.odb $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/eco_route_pins.txt \
+	  $(TOP_FLOW)/eco_check.tcl $(TOP_SETUP) $(TOP_SDC))
 
+# A start that stops with DRT-1231 (a pin without access point) names the
+# pin; its net loses its wire in the next start (eco_route.tcl). At most
+# TOP_ECO_ROUTE_STARTS starts, each with its own log.
+TOP_ECO_ROUTE_STARTS ?= 4
 $(TOP_BUILD)/5_3_eco_route.odb: $(TOP_BUILD)/5_3_eco_route.hash
-	$(call top_run,$(TOP_BUILD)/5_3_eco_route.log,$(TOP_ENV) openroad -no_init -exit $(TOP_FLOW)/eco_route.tcl)
+	@echo "bmtx 5_3_eco_route"
+	@rm -f $(TOP_BUILD)/5_3_eco_route_pins.found $(TOP_BUILD)/5_3_eco_route_*.log
+	@n=1; while :; do \
+	  log=$(TOP_BUILD)/5_3_eco_route_$$n.log; \
+	  if $(TOP_ENV) openroad -no_init -exit $(TOP_FLOW)/eco_route.tcl > $$log 2>&1; then \
+	    cp $$log $(TOP_BUILD)/5_3_eco_route.log; break; fi; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log); \
+	  if [ -z "$$pin" ] || [ $$n -ge $(TOP_ECO_ROUTE_STARTS) ]; then \
+	    cp $$log $(TOP_BUILD)/5_3_eco_route.log; tail -30 $$log; exit 1; fi; \
+	  echo "bmtx 5_3_eco_route start $$n: no access point for $$pin, its net is routed again"; \
+	  printf "%s\n" "$$pin" >> $(TOP_BUILD)/5_3_eco_route_pins.found; \
+	  n=$$((n + 1)); \
+	done
 	$(call top_eco_check,5_3_eco_route)
 
+# Wires that the ECO's route left with violations are drawn again from
+# eco_wires.txt (eco_wire.tcl), after the router's rule check of the routed
+# database round them (eco_wire_check.tcl), which the stage compares with its
+# own check of the new wires.
+$(TOP_BUILD)/5_3_eco_wire.hash: top-force | $(TOP_BUILD)/5_3_eco_route.odb
+	$(call top_stamp,$(TOP_BUILD)/5_3_eco_route.odb $(TOP_BUILD)/5_3_eco_route_drc.rpt $(TOP_FLOW)/eco_wire.tcl \
+	  $(TOP_FLOW)/eco_wire_check.tcl $(TOP_FLOW)/eco_wires.txt $(TOP_SETUP))
+
+$(TOP_BUILD)/5_3_eco_wire.odb: $(TOP_BUILD)/5_3_eco_wire.hash
+	@rm -f $(TOP_BUILD)/5_3_eco_wire_before_* $(TOP_BUILD)/5_3_eco_wire_after_*
+	$(call top_run,$(TOP_BUILD)/5_3_eco_wire_check.log,$(TOP_ENV) openroad -no_init -exit $(TOP_FLOW)/eco_wire_check.tcl)
+	$(call top_run,$(TOP_BUILD)/5_3_eco_wire.log,$(TOP_ENV) openroad -no_init -exit $(TOP_FLOW)/eco_wire.tcl)
+	@grep '^eco_wire:' $(TOP_BUILD)/5_3_eco_wire.log
+
 # TOP_FINAL_SOURCE=5_2_route finishes the routed top without its ECO stage,
-# for a run that says so in its record
-TOP_FINAL_SOURCE ?= 5_3_eco_route
+# and 5_3_eco_route without the wires drawn again, for a run that says so in
+# its record
+TOP_FINAL_SOURCE ?= 5_3_eco_wire
 
 $(TOP_BUILD)/6_final.hash: top-force | $(TOP_BUILD)/$(TOP_FINAL_SOURCE).odb
 	$(call top_stamp,$(TOP_BUILD)/$(TOP_FINAL_SOURCE).odb $(TOP_FLOW)/final.tcl $(TOP_SETUP) $(TOP_SDC))
