@@ -753,7 +753,7 @@ and DRC is the detailed router's count at its last iteration.
    * - top_eco_6
      - ddd26fd
      - bmtx
-     - routed ECO on top_route_9: the hold repair stopped on a payload macro input until the partitions and macros were released for it; repair sessions took setup from -324.9 to -223.1 ps, hold to -1.8 ps and shift hold to +10.1 ps (est.); the ECO route stopped after 30 min with DRT-1231 on a scan flop's SE pin, cause not found
+     - routed ECO on top_route_9: the hold repair stopped on a payload macro input until the partitions and macros were released for it; repair sessions took setup from -324.9 to -223.1 ps, hold to -1.8 ps and shift hold to +10.1 ps (est.); the ECO route stopped after 30 min with DRT-1231 on a scan flop's SE pin, cause not found (with that net's wire destroyed the route ran through in run top_eco_7)
      - 
      - -223.1 (repair session, est.)
      - 
@@ -771,4 +771,48 @@ and DRC is the detailed router's count at its last iteration.
      - -16.0 (sign-off)
      - 0 (23 extra iterations)
      - 0
+     - 395,980 (die box)
+   * - top_logic_9
+     - 5ad42da
+     - bmtx
+     - sign-off's logic and constraint checks (size, equiv, rtl, structure, crossings, sdc, constrained, exceptions) on the top of top_final_9, without the ECO: 8 of 8 pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top_drc_9
+     - 5ad42da
+     - bmtx
+     - sign-off's DRC on the GDS of top_final_9 (801 of 4,005 windows): fails on M7.W.2 alone, 139 markers on the macro grid's 1.0 um M7 straps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 395,980 (die box)
+   * - top_eco_7
+     - 832c3df
+     - bmtx
+     - routed ECO of top_eco_6's repairs: route in one start with the DRT-1231 net's wire destroyed (1 h 42 min, 31.9 GB), 3 shorts left on one net at the 64th iteration, that wire drawn again by the new wire stage (router's rule check 0 after, 0 new); finished, GDS written; timed on its extraction one corner a session (est.)
+     - 46,512
+     - -305.5 (routed)
+     - -15.69 (routed)
+     - +3.9 (routed)
+     - 
+     - 3, then 0 after the wire stage
+     - 395,980 (die box)
+   * - top_signoff_10
+     - 832c3df
+     - bmtx
+     - whole sign-off of top_eco_7: SIGNOFF FAIL, 24 checks pass (routing, lvs, gatesim, mutants among them); slack, electrical, clocks (clock slew), ir and drc fail (est.)
+     - 46,512
+     - -305.5 (sign-off)
+     - -13.38 (sign-off)
+     - +3.9 (sign-off)
+     - 
+     - 
      - 395,980 (die box)

@@ -1,20 +1,20 @@
 name,figure,value
-bmtx,bench_line_rate_pct,99.999
+bmtx,bench_line_rate_pct,99.998
 bmtx,bench_window_end_ns,4044.2
 bmtx,bench_window_start_ns,1044.2
-bmtx,cell_area_um2,6525.51
-bmtx,core_area_um2,381693
-bmtx,die_area_um2,384529
+bmtx,cell_area_um2,7135.42
+bmtx,core_area_um2,393100
+bmtx,die_area_um2,395979
 bmtx,excepted_endpoints,2064
 bmtx,exceptions,30
-bmtx,hold_slack_ns,-0.438374
+bmtx,hold_slack_ns,-0.004822
 bmtx,max_delays_ns,7.4
 bmtx,period_ns,0.8
-bmtx,power_mw,670.318
-bmtx,setup_slack_ns,-0.704557
-bmtx,synth_cells,12636
-bmtx,timed_endpoints,61602
-bmtx,wire_length_um,2.00353e+06
+bmtx,power_mw,677.725
+bmtx,setup_slack_ns,-0.305517
+bmtx,synth_cells,12617
+bmtx,timed_endpoints,65682
+bmtx,wire_length_um,2.02042e+06
 bmtx_port,bench_line_rate_pct,99.998
 bmtx_port,bench_window_end_ns,4044.2
 bmtx_port,bench_window_start_ns,1044.2
