@@ -428,7 +428,8 @@ Open items
 ----------
 
 Each open item of the block stands in ``signoff/pending``. Those below
-reach the chip.
+reach the chip. Each row gives the effect in words; the figures, and the
+runs that made them, stand in ``signoff/pending`` and in the README.
 
 .. list-table::
    :header-rows: 1
@@ -437,29 +438,33 @@ reach the chip.
    * - item
      - effect on the chip
    * - ``top_signoff``
-     - The routed top after its ECO (run ``top_eco_3``) fails sign-off on
-       slack (setup -104.1 ps on port 2's write bus, -157.9 ps at the PCS
-       outputs, -58.3 ps in shift hold; hold meets in 400G and 200G),
-       electrical (slew) and clocks (``ring_clk`` slew); LVS passes, IR
-       drop was measured only before the ECO (``top_ir``), and its DRC has
-       no verdict yet. Its views can be used to plan the chip but not to
-       sign it off.
+     - The routed top of the current RTL, after its routed ECO, does not
+       pass sign-off. It misses setup on the write pointer crossings of
+       ports 0 and 1, which the ECO's shift hold cells lengthen, at the PCS
+       outputs of the short arm and on port 2's write bus, which is routed
+       round partition 2, and shift hold at port 0's fabric inputs; it
+       misses the slew limit on long data wires, clock slew
+       (``top_clock_targets``), the drop limit (``top_ir``) and the DRC
+       (``top_drc``). Hold meets in 400G and 200G. Its views can be used to
+       plan the chip but not to sign it off.
    * - ``flat_timing``
-     - Timed flat, the routed top misses setup by 711.6 ps at the PCS
-       outputs, hold by 115.6 ps and shift hold by 426.3 ps (run
-       ``top_route_1``). The current flow repairs hold in shift mode too,
-       which is not yet routed.
+     - Flat timing, both netlists with their own extraction, was run only
+       on an early routed top, where it missed setup at the PCS outputs and
+       hold in shift mode by far more than the top timed on the
+       partition's views. It has not been run on the current RTL, so the
+       top's figures rest on the partition's views.
    * - ``top_clock_targets``
-     - The routed top meets the ``port_clk`` insertion and skew. After the
-       routed ECO's trim the clock report gives a ``core_clk`` skew of 50.1
-       ps at SS (121.0 ps before), and sign-off finds every fabric register
-       within 24.2 ps of the ``core_clk`` mean (run ``top_eco_3``, est.).
-       Eight ``ring_clk`` pins still have 71.8 ps of clock slew at TT
-       against 60 ps.
+     - ``port_clk`` insertion and skew meet their targets, and every
+       ``core_clk`` register at the fabric pins lies within the 40 ps of
+       the mean. Clock slew at TT exceeds 60 ps on a few pins of port 7's
+       write pointer synchronizer.
    * - ``top_ir``
-     - The top's own drop is 2.30% on VSS against its 2% (run
-       ``top_route_5``), at the partitions, whose M6 supply pins meet the
-       top's M7 every 21.6 um.
+     - The top's static drop exceeds its 2% on both supplies, worst at the
+       centre of partition 0, whose M6 supply pins meet the top's M7
+       straps every 21.6 um.
+   * - ``top_drc``
+     - The top's GDS fails the kit's DRC on the maximum width of M7 at the
+       FIFO macros' supply straps; every other judged rule passes.
    * - ``late_start_skid_lead``
      - One payload read a cycle cannot keep up with ready frames whose FIFO
        entries outnumber their beats: in a run of twenty 81-byte frames
@@ -467,6 +472,7 @@ reach the chip.
        at both rates. The late start of a short frame behind a long one
        (design review DR16) is fixed.
    * - ``port_mutants_release``
-     - None at the pins. The partition signs off with 27 of 30 mutants
-       caught by its own bench and the top's, but a release counts the
-       top's bench alone, which catches 80% against a bar of 85%.
+     - None at the pins. The partition signs off with the mutants caught
+       by its own bench and the top's together, but a release counts the
+       top's bench alone, which on the current RTL catches fewer than the
+       bar of 85%.
