@@ -17,7 +17,7 @@ sdc = ["constraints/bmtx.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/bmtx.sdc"]
+sdc = ["constraints/bmtx.sdc", "constraints/bmtx_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -26,6 +26,11 @@ read_spef -corner $corner $spef
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc_strict $sdc_file
+if {$mode eq "shift"} {
+  source [file join [file dirname [info script]] shift_proof.tcl]
+  read_sdc_strict $shift_sdc_file
+  shift_proof
+}
 read_spef -corner $corner $spef
 
 proc violating_ends {side} {

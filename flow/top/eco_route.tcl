@@ -9,7 +9,7 @@ set_thread_count $threads
 # it runs in a session of its own on the repaired database and its guides.
 # It still passes over the whole die in every iteration, as a full route
 # does (run eco_split_1).
-read_db $top_out/5_3_eco_shift.odb
+read_db $top_out/5_3_eco_grid.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Nets whose pins the router found without access point in an earlier start

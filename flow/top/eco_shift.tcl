@@ -3,6 +3,7 @@ foreach lib [lsort [glob $root/flow/lib/*.tcl]] {
   source $lib
 }
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] shift_proof.tcl]
 set_thread_count $threads
 
 # Shift hold of the routed top, in a session of the shift constraints after
@@ -16,6 +17,8 @@ foreach corner [dict keys $corners] {
 set ::env(SIGNOFF_MODE) shift
 set ::clock_tree_built 1
 read_sdc_strict $sdc_file
+read_sdc_strict $shift_sdc_file
+shift_proof
 foreach corner [dict keys $corners] {
   read_spef -corner $corner $top_out/5_2_route.spef
 }
@@ -36,10 +39,10 @@ set pins_before [eco_net_pins $block]
 # As after the tree (cts_hold_shift.tcl), delay added to a functional port
 # here would go unchecked against the functional modes' setup, so only the
 # scan ports, the ring ports, the resets and the fabric outputs are repaired
-# at the block's edge. Inside, the shift misses left after the functional
-# repair are the ring's request synchronizers (bounded at 1.2 ns in the
-# functional modes) and the write pointer synchronizers of ports 1 and 2
-# (bounded at 600 ps), with scan paths (run top_eco_3).
+# at the block's edge. Inside, the synchronizers' D pins are free of hold in
+# shift (constraints/bmtx_shift.sdc, proved above), so no delay cell goes on
+# a crossing that the functional modes bound; their SI pins and the scan
+# paths are repaired.
 set functional_inputs {}
 foreach port [all_inputs] {
   if {![regexp {^(scan_in|ring_in|core_rst_n|ring_rst_n|port_rst_n_)} [get_full_name $port]]} {

@@ -24,6 +24,11 @@ set ::env(SIGNOFF_MODE) $mode
 set ::abstract_view 1
 set ::clock_tree_built 1
 read_sdc_strict $sdc_file
+if {$mode eq "shift"} {
+  source [file join [file dirname [info script]] shift_proof.tcl]
+  read_sdc_strict $shift_sdc_file
+  shift_proof
+}
 set_top_parasitics
 read_spef $top_out/6_final.spef
 set_propagated_clock [all_clocks]

@@ -7,11 +7,12 @@ TOP_PORT_RTL = $(sort $(wildcard rtl/port/*_pkg.sv)) $(filter-out %_pkg.sv,$(sor
   rtl/top/bmtx_icg.sv rtl/top/bmtx_sync.sv
 TOP_SETUP = $(TOP_FLOW)/setup.tcl $(sort $(wildcard flow/lib/*.tcl))
 TOP_SDC ?= constraints/bmtx.sdc
+TOP_SHIFT_SDC ?= constraints/bmtx_shift.sdc
 TOP_PORT_VIEWS = $(TOP_VIEWS)/bmtx_port.lef $(TOP_VIEWS)/bmtx_port_slow.lib $(TOP_VIEWS)/bmtx_port_fast.lib
 TOP_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TOP_LIB_NAMES = AO_RVT_SS_nldm_211120 INVBUF_RVT_SS_nldm_220122 OA_RVT_SS_nldm_211120 SIMPLE_RVT_SS_nldm_211120
 TOP_SLOW_LIBS = $(TOP_LIB_NAMES:%=$(TOP_BUILD)/lib/asap7sc7p5t_%.lib) $(TOP_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-TOP_ENV = TOP_OUT=$(TOP_BUILD) THREADS=$(TOP_THREADS) TMPDIR=/tmp TOP_SDC=$(TOP_SDC) \
+TOP_ENV = TOP_OUT=$(TOP_BUILD) THREADS=$(TOP_THREADS) TMPDIR=/tmp TOP_SDC=$(TOP_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) \
   PORT_LEF=$(TOP_VIEWS)/bmtx_port.lef PORT_LIB_SLOW=$(TOP_VIEWS)/bmtx_port_slow.lib \
   PORT_LIB_FAST=$(TOP_VIEWS)/bmtx_port_fast.lib
 TOP_SYNTH_ENV = $(TOP_ENV) TOP_RTL="$(TOP_RTL)" TOP_PORT_RTL="$(TOP_PORT_RTL)" TOP_SLOW_LIBS="$(TOP_SLOW_LIBS)" \
@@ -165,7 +166,7 @@ endef
 
 $(TOP_BUILD)/5_3_eco.hash: top-force | $(TOP_BUILD)/5_2_route.odb
 	$(call top_stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_clock.tcl $(TOP_FLOW)/eco_common.tcl \
-	  $(TOP_FLOW)/eco_check.tcl $(TOP_SETUP) $(TOP_SDC))
+	  $(TOP_FLOW)/eco_check.tcl $(TOP_FLOW)/shift_proof.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_SHIFT_SDC))
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco.hash
 	$(call top_eco_check,5_2_route)
@@ -182,15 +183,24 @@ $(TOP_BUILD)/5_3_eco_forward.odb: $(TOP_BUILD)/5_3_eco_forward.hash
 
 # shift hold, in a session of the shift constraints
 $(TOP_BUILD)/5_3_eco_shift.hash: top-force | $(TOP_BUILD)/5_3_eco_forward.odb
-	$(call top_stamp,$(TOP_BUILD)/5_3_eco_forward.odb $(TOP_FLOW)/eco_shift.tcl $(TOP_FLOW)/eco_common.tcl $(TOP_SETUP) $(TOP_SDC))
+	$(call top_stamp,$(TOP_BUILD)/5_3_eco_forward.odb $(TOP_FLOW)/eco_shift.tcl $(TOP_FLOW)/eco_common.tcl \
+	  $(TOP_FLOW)/shift_proof.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_SHIFT_SDC))
 
 $(TOP_BUILD)/5_3_eco_shift.odb: $(TOP_BUILD)/5_3_eco_shift.hash
 	$(call top_run,$(TOP_BUILD)/5_3_eco_shift.log,$(TOP_ENV) openroad -no_init -exit $(TOP_FLOW)/eco_shift.tcl)
 
+# the macro grid's M7 straps narrowed to the kit's maximum width
+$(TOP_BUILD)/5_3_eco_grid.hash: top-force | $(TOP_BUILD)/5_3_eco_shift.odb
+	$(call top_stamp,$(TOP_BUILD)/5_3_eco_shift.odb $(TOP_FLOW)/eco_grid.tcl $(TOP_SETUP))
+
+$(TOP_BUILD)/5_3_eco_grid.odb: $(TOP_BUILD)/5_3_eco_grid.hash
+	$(call top_run,$(TOP_BUILD)/5_3_eco_grid.log,$(TOP_ENV) openroad -no_init -exit $(TOP_FLOW)/eco_grid.tcl)
+	@grep '^eco_grid:' $(TOP_BUILD)/5_3_eco_grid.log
+
 # the incremental route alone, without the timing data of the repair
-$(TOP_BUILD)/5_3_eco_route.hash: top-force | $(TOP_BUILD)/5_3_eco_shift.odb
-	$(call top_stamp,$(TOP_BUILD)/5_3_eco_shift.odb $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/eco_route_pins.txt \
-	  $(TOP_FLOW)/eco_check.tcl $(TOP_SETUP) $(TOP_SDC))
+$(TOP_BUILD)/5_3_eco_route.hash: top-force | $(TOP_BUILD)/5_3_eco_grid.odb
+	$(call top_stamp,$(TOP_BUILD)/5_3_eco_grid.odb $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/eco_route_pins.txt \
+	  $(TOP_FLOW)/eco_check.tcl $(TOP_FLOW)/shift_proof.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_SHIFT_SDC))
 
 # A start that stops with DRT-1231 (a pin without access point) names the
 # pin; its net loses its wire in the next start (eco_route.tcl). At most
@@ -211,6 +221,18 @@ $(TOP_BUILD)/5_3_eco_route.odb: $(TOP_BUILD)/5_3_eco_route.hash
 	  n=$$((n + 1)); \
 	done
 	$(call top_eco_check,5_3_eco_route)
+
+# The proof of the shift-mode hold exception (flow/top/shift_proof.tcl) must
+# stop on a bad input: the first stage of a clock mux synchronizer, a plain
+# flop that captures D in shift (tests/cases/shift_proof_bad_pins.txt).
+.PHONY: top-shift-proof-bad
+top-shift-proof-bad: $(TOP_BUILD)/5_3_eco_route.odb
+	@$(TOP_ENV) ECO_STAGE=5_3_eco_route ECO_MODE=shift ECO_CORNER=fast \
+	  SHIFT_PROOF_PINS=tests/cases/shift_proof_bad_pins.txt \
+	  openroad -no_init -exit $(TOP_FLOW)/eco_check.tcl > $(TOP_BUILD)/shift_proof_bad.log 2>&1; \
+	if grep -q 'shift_proof: .* not a scan flop' $(TOP_BUILD)/shift_proof_bad.log; then \
+	  echo "shift proof stops on the bad input: $$(grep -o 'shift_proof: .*' $(TOP_BUILD)/shift_proof_bad.log)"; \
+	else tail -5 $(TOP_BUILD)/shift_proof_bad.log; echo "shift proof did not stop on the bad input"; exit 1; fi
 
 # Wires that the ECO's route left with violations are drawn again from
 # eco_wires.txt (eco_wire.tcl), after the router's rule check of the routed
@@ -309,7 +331,8 @@ HANDOFF_SESSIONS = 400g_slow 400g_typ 400g_fast 200g_slow 200g_typ 200g_fast shi
 top-handoff: $(HANDOFF_SESSIONS:%=$(HANDOFF_OUT)/%.done)
 
 $(HANDOFF_OUT)/handoff.hash: top-force | $(TOP_BUILD)/6_final.odb
-	$(call top_stamp,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_FLOW)/handoff.tcl $(TOP_SETUP) $(TOP_SDC) \
+	$(call top_stamp,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_FLOW)/handoff.tcl $(TOP_FLOW)/shift_proof.tcl \
+	  $(TOP_SETUP) $(TOP_SDC) $(TOP_SHIFT_SDC) \
 	  $(TOP_PORT_VIEWS) $(TOP_VIEWS)/bmtx_port_typ.lib)
 
 $(HANDOFF_OUT)/%.done: $(HANDOFF_OUT)/handoff.hash
