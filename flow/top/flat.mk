@@ -8,7 +8,7 @@ FLAT_SESSIONS = $(foreach mode,400g 200g shift,$(mode)_slow $(mode)_fast)
 
 # TOP_SPEF=none times the top without wires, for trials before it is routed
 FLAT_INPUTS = $(TOP_NETLIST) $(filter-out none,$(TOP_SPEF)) $(PORT_NETLIST) $(PORT_SPEF)
-FLAT_FILES = $(FLAT_INPUTS) flow/top/flat.tcl flow/lib/asap7.tcl constraints/bmtx.sdc
+FLAT_FILES = $(FLAT_INPUTS) flow/top/flat.tcl flow/lib/asap7.tcl constraints/bmtx.sdc constraints/bmtx_shift.sdc
 FLAT_ENV = TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) PORT_NETLIST=$(PORT_NETLIST) \
   PORT_SPEF=$(PORT_SPEF) FLAT_OUT=$(FLAT_BUILD) THREADS=$(FLAT_THREADS) TMPDIR=/tmp
 

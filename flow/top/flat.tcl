@@ -176,6 +176,9 @@ if {!$top_annotated} {
 set ::clock_tree_built 1
 cd $root
 run_checked "read_sdc" "" {read_sdc constraints/bmtx.sdc}
+if {$mode eq "shift"} {
+  run_checked "read_sdc" "" {read_sdc constraints/bmtx_shift.sdc}
+}
 write_sdc -no_timestamp $out/$session.sdc
 step constraints
 
