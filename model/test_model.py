@@ -10,6 +10,11 @@ import gen_cases
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(HERE, "..", "tests", "cases")
+# case files that gen_cases.py does not write: each is written by hand for the
+# check named beside it
+HAND_WRITTEN = {
+    "shift_proof_bad_pins.txt": "make top-shift-proof-bad (flow/top/shift_proof.tcl)",
+}
 
 
 def random_frames(rng, count, longest=300):
@@ -222,7 +227,10 @@ class CaseFiles(unittest.TestCase):
         with tempfile.TemporaryDirectory() as folder:
             gen_cases.main(["--out", folder])
             names = sorted(os.listdir(folder))
-            self.assertEqual(names, sorted(os.listdir(CASES)))
+            self.assertEqual(names, sorted(n for n in os.listdir(CASES) if n not in HAND_WRITTEN))
+            for name in HAND_WRITTEN:
+                self.assertIn(name, os.listdir(CASES))
+                self.assertNotIn(name, names)
             for name in names:
                 self.assertTrue(filecmp.cmp(os.path.join(folder, name), os.path.join(CASES, name), shallow=False),
                                 name)
