@@ -175,7 +175,7 @@ write_db $top_out/5_3_eco_wire.odb
 # the same check of the routed database (eco_wire_check.tcl, run first): the
 # drawn net must have no violation left, and no other violation may be new.
 # The check reads more than the router's report does (inside the box of
-# net33463 it finds the three shorts alone before the change).
+# each drawn net it found the three shorts alone before the change).
 set_routing_layers -signal M2-M7 -clock M4-M7
 proc violations {file} {
   set f [open $file]
